@@ -14,6 +14,13 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 # Signals on M2 to M7; M8 and M9 carry the supply mesh only
 set_routing_layers -signal M2-M7 -clock M4-M7
+# With every layer at full capacity the global route put 96% of the wire on M2 to M4
+# (M5 2%, M6 7%, M7 0% used) and the detailed route stalled at 8,000 markers, most of
+# them end-of-line and spacing on M2 to M4 among the cells' pins. Capacity held back
+# on M2 and M3 moves wires up. Held back on M4 and M6 as well, it overflowed at the
+# column of AXI pins on the east edge, which only those layers reach.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing groute_initial
