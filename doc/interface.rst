@@ -362,7 +362,8 @@ port               dir    width  description
 ``tb_row``         in     7
 ``tb_word``        in     1      word of the row to decode (read)
 ``tb_data``        in     32     fill word (hold and write)
-``px_data``        out    64     decoded block; no reset, unknown until the first read
+``px_data``        out    64     decoded block; no reset, unknown from the lane's reset until
+                                 the first read after it
 =================  =====  =====  ===============================================================
 
 Timing, from the input edge ``e``:
@@ -381,7 +382,9 @@ Timing, from the input edge ``e``:
 * ``tb_``: the SRAM ``tb_bank`` is accessed at ``tb_row`` at edge ``e + 1``. A
   hold keeps ``tb_data`` in the lane's fill register. A write stores the row
   ``{tb_data, fill register}``. A read decodes word ``tb_word`` of the row, and
-  ``px_data`` holds the block from edge ``e + 4`` until the next read.
+  ``px_data`` holds the block from edge ``e + 4`` until the next read or the
+  lane's reset. In reset the lane's clock gates are open, so the decode stages
+  reload from the SRAM's output and ``px_data`` may change without a read.
 * ``cfg_word[6:0]`` is registered in the lane. A block with input edge ``e`` is
   searched under the latest value registered at or before edge ``e + 4``. With
   ``CANDIDATES = 4`` its planes 4 to 7 are searched one edge later, under the

@@ -32,8 +32,9 @@ mutant      change                                               why no port see
 ==========  ==================================================  =============================================
 lane 5,     a clock-gate enable held open                        only power; the gated register reloads an
 top 107                                                          unchanged value
-lane 9,     bank 0's SRAM enabled on idle and hold commands      adds reads only, never a write; the decode
-top 16      (top: "none" decoded as "read")                      stage samples the SRAM only after a real read
+lane 9,     bank 0's SRAM enabled on idle and hold commands      adds reads only, never a write; ``px_data``
+top 16      (top: "none" decoded as "read")                      differs only in a core reset before the first
+                                                                 read after it (see below), where it is free
 lane 13,    two flags of candidate 0's pattern search            candidate 0's pattern plane is bit 2 of
 32                                                               ``c * 8``, always zero, so entry 0 always wins
 lane 16     entry 13's distance-1 flag dropped                   exhaustive over 256 planes: no index changes
@@ -56,9 +57,33 @@ top 100     the tile bank bit inverted                           fills and reads
 top 101     status acknowledge drops early                       the same held snapshot is captured again
 ==========  ==================================================  =============================================
 
-The five lane survivors that count against the bar (5, 9, 13, 16, 32) are
-therefore equivalent at the ports, but the prover did not decide them on a
-design of this size, and the lane stays 25 of 30. The bench was not weakened
+Per-cycle comparison
+--------------------
+
+The five lane survivors that count against the bar (5, 9, 13, 16, 32) were
+simulated again (RTL and bench of commit 4ecd613, lane RTL unchanged since
+commit 7302700) on the sign-off command's own mutated netlist of the lane,
+each switched on in turn, in all twelve bench runs. Every output of the eight
+lanes and of the top was printed at every ``clk`` edge and compared with the
+run without a mutant. All 60 runs pass the bench.
+
+* 5, 13, 16 and 32 change no lane or top output in any cycle of any run.
+* 9 changes ``px_data`` of the lanes in core resets only, from the reset until
+  the first read after it: 78 cycles in the ``errors`` run, 194 in ``rst_core``
+  and 2,651 in ``rst_both``. In reset the lane's clock gates are open, so the
+  decode registers reload from the SRAM's output, which the extra read has
+  changed. The lane without the mutant also changes ``px_data`` in those
+  windows without a read (46 changes in ``rst_core``, 8 in ``rst_both``). The
+  interface note leaves ``px_data`` unknown from the lane's reset to the first
+  read after it, and at the top the difference shows only on ``mc_pix_data``
+  while ``mc_pix_valid`` is low, so no test of the specification sees it.
+
+The sign-off command's proofs reported 5, 9, 13 and 32 as not equivalent and
+left 16 undecided. Their miters take the clock gates' outputs as free clocks and
+the SRAMs as cut, so the counterexamples lie at a gate's enable pin (5, frame
+1), an SRAM's enable pin (9, frame 0) and the staging SRAM's write pins with
+the search's first stage held at zero while later stages tick (13 and 32,
+frame 7), none at a lane port. The lane stays 25 of 30. The bench was not weakened
 and the RTL was not changed for them. The analysis also found that candidate
 0's pattern search is constant (its index is always 0) and that the search's
 distance-4 flag can never be reached; synthesis removes both.
