@@ -39,7 +39,9 @@ verdict() {
 # The lane runs on four threads and the top on eight, the counts their recorded runs used
 step lane-layout make THREADS=4 lane-final
 verdict lane-signoff signoff run signoff/rfc_lane.toml -j "$threads" --out build/signoff/rfc_lane
-step top-layout make THREADS=8 top-final
+# The top's detailed route does not yet converge, so its passes are capped as in the
+# recorded run (four passes, the router on 14 threads), and the ECO's routing takes one
+step top-layout make THREADS=8 ROUTE_THREADS=14 ROUTE_ITERATIONS=3 REPAIR_ITERATIONS=1 top-final
 step top-sources scripts/check_sources.sh signoff/rfc_top.toml build/rfc_top/sources.toml
 verdict top-signoff signoff run signoff/rfc_top.toml -j "$threads" --out build/signoff/rfc_top
 step own-checks make -k CHECK_THREADS="$threads" checks

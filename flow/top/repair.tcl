@@ -111,8 +111,11 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $out/reports/repair.congestion.rpt
 
 # ROUTING
-# The router keeps the routed nets and routes the ones without wires
-detailed_route -output_drc $out/reports/repair.drc.rpt -verbose 1
+# The router keeps the routed nets and routes the ones without wires; with nothing
+# changed it does not run
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $out/reports/repair.drc.rpt -verbose 1 {*}$::env(ROUTE_ARGS)
+}
 check_antennas -report_file $out/reports/repair.antenna.rpt
 connect_supplies
 check_supplies

@@ -23,6 +23,13 @@ TOP_LANE_LIB_SS ?= build/rfc_lane/rfc_lane_ss.lib
 TOP_LANE_LIB_FF ?= build/rfc_lane/rfc_lane_ff.lib
 TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF)
 TOP_LANE_GDS ?= build/rfc_lane/final.gds
+# The detailed router's threads, and caps on its passes in the route and repair stages
+# (empty: none), so that a route that is not converging still ends with a database
+ROUTE_THREADS ?= $(THREADS)
+ROUTE_ITERATIONS ?=
+REPAIR_ITERATIONS ?= $(ROUTE_ITERATIONS)
+ROUTE_RUN = THREADS=$(ROUTE_THREADS) STAGE_SETTINGS="DESIGN|ROUTE_ARGS" $(TOP_RUN)
+ROUTE_OPENROAD = openroad -threads $(ROUTE_THREADS) -no_init -exit
 # The lane's mean register arrival behind its clock pin, measured on its routed database
 TOP_LANE_ARRIVALS ?= build/rfc_lane/reports/repair.arrivals.txt
 TOP_COMMON := $(COMMON) flow/common/scan.tcl flow/top/setup.tcl flow/top/units.tcl flow/top/scan.tcl
@@ -63,12 +70,12 @@ top-groute: top-cts
 	  $(TOP_LANE_VIEWS) $(TOP_OUT)/cts.odb -- $(OPENROAD) flow/top/groute.tcl
 
 top-route: top-groute
-	$(TOP_RUN) route $(TOP_OUT)/route.odb -- flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) \
-	  $(TOP_LANE_VIEWS) $(TOP_OUT)/groute.odb -- $(OPENROAD) flow/top/route.tcl
+	ROUTE_ARGS="$(if $(ROUTE_ITERATIONS),-droute_end_iter $(ROUTE_ITERATIONS))" $(ROUTE_RUN) route $(TOP_OUT)/route.odb -- flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  $(TOP_LANE_VIEWS) $(TOP_OUT)/groute.odb -- $(ROUTE_OPENROAD) flow/top/route.tcl
 
 top-repair: top-route
-	$(TOP_RUN) repair $(TOP_OUT)/repair.odb -- flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC) \
-	  $(TOP_LANE_VIEWS) $(TOP_OUT)/route.odb -- $(OPENROAD) flow/top/repair.tcl
+	ROUTE_ARGS="$(if $(REPAIR_ITERATIONS),-droute_end_iter $(REPAIR_ITERATIONS))" $(ROUTE_RUN) repair $(TOP_OUT)/repair.odb -- flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  $(TOP_LANE_VIEWS) $(TOP_OUT)/route.odb -- $(ROUTE_OPENROAD) flow/top/repair.tcl
 
 # The routed picture is kept with the run records
 top-final: top-repair
