@@ -77,10 +77,13 @@ top-repair: top-route
 	ROUTE_ARGS="$(if $(REPAIR_ITERATIONS),-droute_end_iter $(REPAIR_ITERATIONS))" $(ROUTE_RUN) repair $(TOP_OUT)/repair.odb -- flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_LANE_VIEWS) $(TOP_OUT)/route.odb -- $(ROUTE_OPENROAD) flow/top/repair.tcl
 
-# The routed picture is kept with the run records
-top-final: top-repair
-	$(TOP_RUN) final $(TOP_OUT)/final.gds -- flow/top/final.tcl flow/top/gds.py flow/routed_image.py \
-	  $(TOP_COMMON) $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_LANE_GDS) $(TOP_OUT)/repair.odb -- $(OPENROAD) flow/top/final.tcl
+# The routed picture is kept with the run records. FINAL_FROM=route takes the routed
+# database without the ECO's repair.
+FINAL_FROM ?= repair
+top-final: top-$(FINAL_FROM)
+	FINAL_FROM=$(FINAL_FROM) STAGE_SETTINGS="DESIGN|FINAL_FROM" $(TOP_RUN) final $(TOP_OUT)/final.gds -- \
+	  flow/top/final.tcl flow/top/gds.py flow/routed_image.py $(TOP_COMMON) $(TOP_SDC) $(TOP_LANE_VIEWS) \
+	  $(TOP_LANE_GDS) $(TOP_OUT)/$(FINAL_FROM).odb -- $(OPENROAD) flow/top/final.tcl
 	cp $(TOP_OUT)/routed.png runs/rfc_top_routed.png
 
 top-ci: top-place
