@@ -495,12 +495,16 @@ from the first placement on, because the later ECO adds logic there.
 Clocks and modes
 ----------------
 
-======  ==========  ==========  =============================
+======  ==========  ==========  ===============================================
 mode    ``clk``     ``hclk``    held
-======  ==========  ==========  =============================
+======  ==========  ==========  ===============================================
 func    1.0 ns      2.0 ns      ``scan_en`` 0, ``test_mode`` 0
-shift   10 ns       10 ns       ``scan_en`` 1, ``test_mode`` 1
-======  ==========  ==========  =============================
+shift   10 ns       10 ns       ``scan_en`` 1, ``test_mode`` 1, ``rst_n`` 1 (top)
+======  ==========  ==========  ===============================================
+
+In shift the top's core reset is held inactive. With ``test_mode`` high it
+bypasses the core reset synchronizers, and it would reach the AXI handshake
+outputs through their gates without a register.
 
 ==========  ==============  ==============  ===================================
 clock       setup           hold            derate

@@ -37,12 +37,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the band's flops are stitched into the lanes' chains after placement"
 
+# PORTS FIXED BY THE PROTOCOL USE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "a tile fetch is one burst of eight 32-byte beats at a 256-byte boundary (ARADDR bits 7:0 zero, ARLEN 7), and write bursts start at 512-byte boundaries with at most 16 beats (AWADDR bits 8:0 zero, AWLEN 0 to 15), as the interface note gives the AXI ports"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "axi_bresp[0]", "axi_rresp[0]", "axi_rlast"]
+reason = "registers are word-addressed (HADDR bits 1:0 ignored); a transfer is taken on HTRANS bit 1, so BUSY counts as IDLE; an error response is SLVERR or DECERR, which bit 1 of BRESP and RRESP tells apart from OKAY and EXOKAY; the read engine counts its eight beats, so RLAST is not needed, as the interface note gives these ports"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through the two-flop reset synchronizer"
+reason = "the core reset asserts asynchronously and is released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.need_copy_reg", "u_core_config.u_cfg_receiver.ack_reg", "u_core_config.u_status_sender.req_reg", "u_regs.u_cfg_sender.req_reg", "u_regs.u_status_receiver.ack_reg"]
+reason = "the configuration and status transfers between hclk and clk are four-phase handshakes, and the core's request for a configuration copy is a level: each request, acknowledge and the copy request enters the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config.u_status_sender.held_data[*]_reg"]
+to = ["u_regs.errors[*]_reg", "u_regs.rows_done[*]_reg", "u_regs.status[*]_reg"]
+reason = "the status snapshot stays in the sender's register from its request until the acknowledge returns, and the register file loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_cfg_sender.held_data[*]_reg"]
+to = ["u_core_config.base[*]_reg", "u_core_config.enable_reg", "u_core_config.inv_toggle_reg", "u_core_config.lane_cfg[*]_reg", "u_core_config.pitch[*]_reg"]
+reason = "the configuration stays in the register file's sender register from its request until the acknowledge returns, and the core loads its copy only on the synchronized request"
 
 # POWER
 # Each bump as points across its pad on the M9 straps under it. Generated: the grid stage
