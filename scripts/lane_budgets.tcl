@@ -40,9 +40,9 @@ puts [format "budgets from %s: input %s / %s ps, output %s / %s ps (max / min)" 
   [dict get $budget input max] [dict get $budget input min] [dict get $budget output max] [dict get $budget output min]]
 
 # Pin times in ps, worst of rise and fall; empty where untimed
-proc pin_time {pin property side} {
+proc pin_time {pin property side {edges {rise fall}}} {
   set values {}
-  foreach edge {rise fall} {
+  foreach edge $edges {
     set value [get_property $pin ${property}_${side}_$edge]
     if {[string is double -strict $value] && abs($value) < 1e6} {
       lappend values $value
@@ -72,11 +72,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 set failures 0
 foreach lane $lanes {
   # MEAN REGISTER ARRIVAL
+  # The registers take the rising edge; the falling edge's arrival, half a period
+  # later, is left out
   set sum 0.0
   set count 0
   foreach pin [expr {[dict exists $clock_pins $lane] ? [dict get $clock_pins $lane] : {}}] {
-    set early [pin_time $pin arrival min]
-    set late [pin_time $pin arrival max]
+    set early [pin_time $pin arrival min rise]
+    set late [pin_time $pin arrival max rise]
     if {$early eq "" || $late eq ""} continue
     set sum [expr {$sum + ($early + $late) / 2}]
     incr count

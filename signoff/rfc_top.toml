@@ -32,10 +32,10 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and the band's flops are stitched into the lanes' chains after placement"
+reason = "scan flops are swapped in after synthesis and the band's flops are stitched into the lanes' chains after placement, which rewires the lanes' scan inputs"
 
 # PORTS FIXED BY THE PROTOCOL USE
 [[allow]]
