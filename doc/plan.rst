@@ -872,3 +872,17 @@ compression is the pad slot. A row of ``B`` beats with ``B`` odd takes
 one request a cycle and one tile buffer read a lane a cycle, which is eight
 blocks a cycle. At ``CANDIDATES = 4`` compression is four blocks a cycle, and
 that run checks only that every block arrives.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4ecd613. The lane's RTL has not changed since
+commit 7302700, and the top's last change, the AXI ports' own reset
+synchronizer, is that commit's. Both levels were then taken to GDS and the
+sign-off command was run on them (run records "Lane sign-off" and "Top to
+GDS"). None of the misses that those runs found calls for an RTL change: the
+top's detailed route, its timing, the tie cell's slew, the flat skew and the
+lane budgets in context are matters of the floorplan, the clock tree and the
+flow, and the lane's five surviving mutants change no value that the
+specification defines. From here the RTL changes only as an ECO: a patch
+applied to a copy of the frozen sources, with its own sign-off configuration.

@@ -31,4 +31,7 @@ full run, global route      top    99e2237         global route     +6.2      0 
 full run, detailed route    top    99e2237         route (stopped)  n/a       n/a       n/a        n/a       ~14,100  74,427          top-gds.rst
 wider AXI fence, 0.5        top    1af3ece         global route     +7.4      0         +3.6       0         n/a      74,410          top-gds.rst
 wider AXI fence, routed     top    1af3ece         route (stopped)  n/a       n/a       n/a        n/a       8,114    74,410          top-gds.rst
+M2 and M3 held back         top    9273d7e         global route     -2.8      -7.1      +4.8       0         n/a      74,420          top-gds.rst
+four capped route passes    top    d4d9786         route            -11.6     -26.9     -1.1       n/a       3,053    74,420          top-gds.rst
+routed top, sign-off        top    c510dba         final            -16.3     -45.1     -1.3       n/a       n/r      74,420          top-gds.rst
 ==========================  =====  ==============  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -165,3 +165,177 @@ an iteration cap. No top database has been routed to the end, so there is no
 top GDS, and the sign-off command, flat timing, the per-lane budgets in the
 eight contexts, the flat clock check and the top's drop have not been run on a
 routed top.
+
+Global route with capacity held back
+------------------------------------
+
+With every layer at full capacity, the global route of that trial put 96% of
+its wire on M2 to M4 (M5 2%, M6 7%, M7 0% of their resources used), and the
+detailed route's markers were end-of-line keep-outs, shorts and spacing on M2 to
+M4. Three global routes of the same tree database (four threads, five
+congestion iterations each) judged how much capacity to hold back:
+
+===================================================  ==========  ==============
+held back                                            overflow    M2 demand
+===================================================  ==========  ==============
+M2 0.6, M3 0.5, M4 0.4, M5 to M7 0.15                1,265       138,244
+M2 0.4, M3 0.3, M4 0.2, M5 to M7 0.1                 34          172,426
+M2 0.5, M3 0.3                                       0           150,106
+none (the trial)                                     0           245,801
+===================================================  ==========  ==============
+
+The overflow of the first two lay at the east edge (x over 525 um, y under
+20 um), where the column of AXI pins is reached only on M4 and M6. The flow now
+holds back 0.5 of M2 and 0.3 of M3 (commit 9273d7e). On the full run's tree
+database (sources of commit 9273d7e, eight threads) global route has no
+overflow; M4 carries 377,258 of demand (327,043 before), M6 110,369 (66,040)
+and M5 47,619 (27,553). After repair it reads -2.8 ps of setup (TNS -7.1 ps,
+one path from ``axi_awready`` through a hold buffer to the write responses)
+and +4.8 ps of hold, with 908 more hold buffers.
+
+Detailed route, four passes
+---------------------------
+
+The router's markers after each pass, on that global route:
+
+============  =====================  =====================  ============================
+pass          trial (1af3ece)        this run (9273d7e)     time, this run
+============  =====================  =====================  ============================
+0             28,197                 21,045                 18 minutes
+1             9,111                  6,024                  28 minutes
+2             8,114                  5,318                  22 minutes
+3             stopped                3,053                  16 minutes
+============  =====================  =====================  ============================
+
+The first attempt ran on eight threads without a cap and was stopped in its
+fourth pass; it was started again with the passes capped at four
+(``ROUTE_ITERATIONS=3``, ``-droute_end_iter 3``, commit d4d9786) so that the
+stage ends with a database, on 14 threads. Both attempts gave the same marker
+counts pass by pass, and 14 threads took no less time than eight.
+
+The 3,053 markers left lie almost all at the east end: 2,680 (88%) in the last
+35 um of the band (x over 500 um), 1,998 of them under y = 10 um, 1,403 in the
+corner square of 25 x 10 um at x over 525 um. Most of the rest lie along the
+band's top edge at x = 400 to 475 um (195) and at x = 225 um (58). By kind:
+end-of-line keep-outs on M4 (537), M3 (246), M5 (216) and M2 (198), spacing on
+M4 (253) and M3 (194), and shorts on M2 (242), M4 (187) and M3 (149).
+
+With extracted parasitics the routed top reads -11.6 ps of setup at SS (TNS
+-26.9 ps) and -1.1 ps of hold at FF.
+
+Why the east end is full
+------------------------
+
+Counted on the global-route database, the 30 um at the east end (x over 505
+um, 1,230 um2 of band) hold 4,873 cells in about 660 um2: 852 flops, 627 port
+buffers, 197 clock buffers and 1,642 hold buffers. The densest 5 x 5 um bins
+of the whole top, by pins, are all there (959, 894 and 874 pins at x = 520 to
+530 um, y under 15 um).
+
+Over the whole top, global route holds 12,140 hold buffers. Followed through
+their chains to the pins they end on, 7,387 (61%) feed only scan inputs (SI)
+and 772 feed SI and other pins; 3,981 are on functional paths alone. The shift
+paths from one scan flop to the next take most of the hold repair, and the
+flow bars the kit's delay cells (HB1xp67 to HB4xp67), so each is built of
+plain buffers.
+
+For the next run, two changes follow from this, neither yet tried: free the
+delay cells for hold repair, so that a shift path takes one delay cell rather
+than a string of buffers; and lower the cell density at the east end, where
+the AXI pins, their buffers and registers and the band's column of scan chain 15
+meet.
+
+Post-route repair
+-----------------
+
+The ECO stage (``flow/top/repair.tcl``) ran on the routed database: with
+extracted parasitics it read -11.6 ps of setup and -1.1 ps of hold, and
+``repair_timing`` resized 15 cells and added 37 hold buffers (51 cells new,
+resized or moved, 116 nets to route again). The router then took up every net
+again from its guides rather than the 116 (track assignment of all 181,238
+vertical and 141,653 horizontal wires), and its first pass stood at 298,924
+markers 20% of the way through, so the stage was stopped. The final stage
+therefore takes the routed database (``FINAL_FROM=route``, commit c510dba);
+the repair stage stays in the flow, unproven on the top. Why the router did
+not keep the routed nets is not yet known.
+
+Final views
+-----------
+
+The final stage on the routed database (fill, DEF, SPEF, netlist, GDS with the
+lane's GDS, picture). The netlist first held 111 nets named after the tree's
+buffers that drive them (``band_tap_*``, ``spine_*``, ``clock_gate_copy_*``),
+which a Verilog module cannot hold beside a cell of that name: the sign-off
+command's Yosys read stopped on it, and the flow's own SPEF read dropped about
+1,000 coupling capacitors to those nets with a warning. The final stage now
+gives such nets a suffix (commit c510dba). With the coupling read, the flow's
+timing on the final SPEF is -16.3 ps of setup at SS (TNS -45.1 ps) and -1.3 ps
+of hold at FF, against -11.6 and -1.1 ps with it dropped.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/rfc_top.toml -j 8`` on the final views of the sources of
+commit c510dba, with the lane's views and the lane's sign-off report of record
+"Lane sign-off". The first full run failed structure, crossings, equiv and rtl
+on the configuration, which was then completed (commits 7f895b5 and
+ca73e95): the ports that the AXI and AHB use fixes (29 constant outputs, six
+unread inputs) are listed with their reasons, the clock-domain handshakes are
+listed as synchronizer and qualified crossings, the equivalence holds the
+lanes' scan inputs at 0 (the top's stitching rewires them), and the shift
+mode holds ``rst_n`` inactive, since with ``test_mode`` high it reached the
+AXI handshake outputs through the synchronizer bypass and failed a 1 ns bound
+against a 3 ns output budget (-2.81 ns). Runs of those checks alone then
+passed. A second full run on the completed configuration, with ``--record``
+(``runs/signoff.csv``), ended **SIGNOFF OPEN**: 23 checks pass, and routing,
+drc, lvs, slack, electrical and levels fail with rows on the pending list.
+Its figures equal the first run's:
+
+===============================  ==============================================
+check                            result
+===============================  ==============================================
+bench, coverage, gatesim         pass (16 runs; 99.9% lines, 99.2% branches)
+mutants                          pass, 27 of 30 and 15 of 20
+power                            220.9 mW at TT on the workload (202.4 mW in
+                                 the lanes' views, an estimate)
+ir                               pass, 1.65% on VDD and 1.46% on VSS at the
+                                 336 bump points (limit 2.5%)
+clocks                           pass, insertion 483.6 ps at SS, skew 45.4 ps,
+                                 port skew 16.8 ps at SS
+slack                            setup -16.3 ps at SS (4 endpoints), hold
+                                 -1.3 ps at FF (4 shift-path endpoints)
+electrical                       216 pins over the slew limit at SS, one over
+                                 the capacitance limit
+routing                          2,952 router markers
+drc                              33,618 markers in 216 of 1,080 windows
+lvs                              135 shorts
+levels                           open: the lane is OPEN
+===============================  ==============================================
+
+The slew misses are led by one ``TIEHIx1`` whose constant-one net reaches 79
+gate inputs across the band (2.39 ns at SS); the flow has no tie fanout repair.
+The other 215 pins reach up to 0.39 ns against 0.32.
+
+Own checks on the final layouts
+-------------------------------
+
+``make checks`` (four threads) on the same views:
+
+* SLVT share: 7.71% of 134,951 cells (the top and eight lanes), pass.
+* Clock tree: inside the lane, pass at SS and FF in both modes. Flat, from the
+  top's clock pin: insertion 471.3 to 579.0 ps at SS (limit 595), but skew
+  107.8 ps in both modes (limit 100); the lanes' clock pins lie at 245.4 to
+  262.5 ps and the lane's SRAM clock pins spread its own arrivals over 90.5
+  ps. At FF both modes pass.
+* Flat timing: setup -16.2 ps at SS in func, as the top alone; hold -11.1 ps
+  at SS and -9.6 ps at FF in func, from ``dbk_row_end`` and ``dbk_data``
+  inputs to the skid buffer's entries, where the top alone reads +6.1 ps or
+  more; shift passes (hold +10.6 ps at SS, +3.2 ps at FF).
+* Lane budgets in the eight contexts: the check first took the registers'
+  falling-edge clock arrival into their mean and moved it half a period late;
+  it now takes the rising edge (commit ca73e95). The lane's output hold
+  budget (-25 ps) is exceeded by up to 18 ps at SS in every context (the
+  band's capture registers are clocked later than the lane's mean register
+  arrival) and by up to 7 ps at FF in three; lane 3's input hold budget by
+  4 ps at FF.
+* Scan shift: the lane's four chains pass on its final netlist.
