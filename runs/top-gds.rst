@@ -338,4 +338,6 @@ Own checks on the final layouts
   band's capture registers are clocked later than the lane's mean register
   arrival) and by up to 7 ps at FF in three; lane 3's input hold budget by
   4 ps at FF.
-* Scan shift: the lane's four chains pass on its final netlist.
+* Scan shift: the lane's four chains pass on its final netlist, and the top's
+  17 chains (2,025 to 2,029 flops in chains 0 to 15, 248 in chain 16) pass on
+  the top's final netlist with the lane's.
