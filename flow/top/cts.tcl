@@ -400,8 +400,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold first only where the loads' setup slack takes the delay, with 20 ps kept, so
 # that a delay lands on the branch that needs it: a port wire that also feeds clock-gate
 # enables keeps its setup. The misses left then get delay whatever it costs setup.
+# The kit's delay cells, which the platform's list bars, may serve hold repair: a
+# shift path between neighbouring scan flops then takes one cell, not a string of buffers
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 60
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 60
+set_dont_use $delay_cells
 detailed_placement
 optimize_mirroring
 connect_supplies

@@ -181,6 +181,27 @@ foreach row [$block getRows] {
   }
 }
 
+# TIE CELLS
+# One tie cell for each load, so that no constant net crosses the band: synthesis
+# leaves one TIEHI and one TIELO, and the constant-one net reached 79 inputs
+foreach {cell pin} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$pin
+}
+set shared 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      incr shared
+    }
+  }
+}
+if {$shared} {
+  error "$shared tie cells still drive more than one load"
+}
+
 # ROWS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
