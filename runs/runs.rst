@@ -34,4 +34,6 @@ wider AXI fence, routed     top    1af3ece         route (stopped)  n/a       n/
 M2 and M3 held back         top    9273d7e         global route     -2.8      -7.1      +4.8       0         n/a      74,420          top-gds.rst
 four capped route passes    top    d4d9786         route            -11.6     -26.9     -1.1       n/a       3,053    74,420          top-gds.rst
 routed top, sign-off        top    c510dba         final            -16.3     -45.1     -1.3       n/a       n/r      74,420          top-gds.rst
+delay cells, trial          top    before 7995b7f  global route     +0.4      0         +4.6       0         n/a      74,317          top-gds.rst
+delay and tie cells         top    7995b7f         global route     +9.8      0         +7.1       0         n/a      74,350          top-gds.rst
 ==========================  =====  ==============  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -341,3 +341,33 @@ Own checks on the final layouts
 * Scan shift: the lane's four chains pass on its final netlist, and the top's
   17 chains (2,025 to 2,029 flops in chains 0 to 15, 248 in chain 16) pass on
   the top's final netlist with the lane's.
+
+Delay cells and tie cells, judged at global route
+-------------------------------------------------
+
+Two changes followed from the routed top (commit 7995b7f), judged in a folder
+of their own on four threads from the same synthesis:
+
+* Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+  the platform's list bars. It took ``HB4xp67`` throughout: 7,287 of them after
+  the tree, where the routed top had 11,232 ``BUFx2`` hold buffers.
+* Each constant load gets its own tie cell (``repair_tie_fanout``; 81 TIEHI and
+  27 TIELO), and the floorplan stage stops if a tie cell still drives more than
+  one load. That check failed on the routed top's floorplan database (two tie
+  cells shared) and passes on the trial's.
+
+============================  ==================  ==================  ==================
+stage                         routed top          delay cells only    both
+============================  ==================  ==================  ==================
+placement                     +18.2 / +12.1 ps    +18.2 / +12.1 ps    +6.9 / +12.1 ps
+clock tree, after repair      +12.7 / +5.9 ps     +12.2 / +8.2 ps     +16.7 / +4.0 ps
+global route, after repair    -2.8 / +4.8 ps      +0.4 / +4.6 ps      +9.8 / +7.1 ps
+cells after global route      43,500              39,013              39,321
+overflow                      0                   0                   0
+============================  ==================  ==================  ==================
+
+Figures are setup at SS and hold at FF. With delay cells alone, the east end's
+30 um held 792 hold cells in 80.8 um2 where it had 1,642 in 119.7 um2, and its
+densest 5 x 5 um bin 794 pins where it had 959. The flops there (852 of them,
+310.6 um2) are unchanged, so the east end is still the densest part of the
+band.
