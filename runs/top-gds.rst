@@ -371,3 +371,14 @@ Figures are setup at SS and hold at FF. With delay cells alone, the east end's
 densest 5 x 5 um bin 794 pins where it had 959. The flops there (852 of them,
 310.6 um2) are unchanged, so the east end is still the densest part of the
 band.
+
+The detailed route of that global route (``ROUTE_ITERATIONS=3``, the router on
+eight threads) was started and stopped after its second pass, at the end of
+the session's time, so it has no database:
+
+============  =========================  =====================
+pass          routed top (c510dba)       delay and tie cells
+============  =========================  =====================
+0             21,045                     19,367
+1             6,024                      3,720
+============  =========================  =====================

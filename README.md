@@ -68,5 +68,5 @@ Required tools, all on the project's machine: the installed `signoff` command (t
 - The lane (sources of commit 1705cc8) passes every sign-off check but the mutant bar: 25 of 30 caught, 26 needed. Four of the five survivors change no output in any cycle of any run, and one changes `px_data` only in a core reset before the first read, where the interface leaves it unknown (runs/mutants.rst). Its verdict is SIGNOFF OPEN.
 - The top is routed to GDS on the lane's views (sources of commit c510dba) and the sign-off command has run on it (runs/top-gds.rst): SIGNOFF OPEN, 23 checks pass. Global route holds back half of M2 and 0.3 of M3 and has no overflow. The detailed route did not converge: it was capped at four passes and leaves 2,952 markers, 88% of them in the east 35 um of the band, where the AXI pins, their buffers and registers and 1,642 hold buffers fill it. Routing, DRC and LVS (135 shorts) therefore fail. Setup misses by 16.3 ps at SS and hold by 1.3 ps at FF, since the post-route repair could not be used: its router took up every net again. One tie cell drives 79 gate inputs (2.39 ns slew). Everything else passes, with IR at 1.65%.
 - Own checks on the final layouts: SLVT share and the lane's clock tree pass; the flat skew (107.8 ps), flat hold (-11.1 ps at SS on `dbk_` inputs) and the lane budgets in context (output hold) miss. The scan chains of the lane (4) and of the top (17, through the lanes' final netlist) pass the shift simulation on the final netlists.
-- Since the routed top, the flow frees the kit's delay cells for hold repair (61% of its 12,140 hold buffers sat on scan shift paths) and gives each constant load its own tie cell (commit 7995b7f). Judged at global route only: 39,321 cells against 43,500, setup +9.8 ps, hold +7.1 ps, no overflow (runs/top-gds.rst). Still to do: thin the east end, balance the lanes' SRAM clock pins and the band's capture registers, and find why the post-route repair reroutes every net.
+- Since the routed top, the flow frees the kit's delay cells for hold repair (61% of its 12,140 hold buffers sat on scan shift paths) and gives each constant load its own tie cell (commit 7995b7f). Judged at global route: 39,321 cells against 43,500, setup +9.8 ps, hold +7.1 ps, no overflow; its detailed route, stopped after two passes, had 3,720 markers where the routed top had 6,024 (runs/top-gds.rst). Still to do: thin the east end, balance the lanes' SRAM clock pins and the band's capture registers, and find why the post-route repair reroutes every net.
 - Open items stand in `signoff/pending` with their figures. The planned sizes of the lane and the top are far from the measured counts; the plan's section "Size" keeps the correction. The locked planned sizes are twice the requirements' estimates, which the pending list notes.
