@@ -3,18 +3,18 @@ rfc_lane,bench_compress_blocks_per_cycle,8
 rfc_lane,bench_cycles,4596
 rfc_lane,bench_decompress_blocks_per_cycle,8
 rfc_lane,bench_hit_latency_cycles,9
-rfc_lane,cell_area_um2,2516.03
+rfc_lane,cell_area_um2,2548.54
 rfc_lane,core_area_um2,7997.86
 rfc_lane,die_area_um2,8432.34
 rfc_lane,excepted_endpoints,0
 rfc_lane,exceptions,4
-rfc_lane,hold_slack_ns,0.011176
+rfc_lane,hold_slack_ns,0.010287
 rfc_lane,period_ns,1
-rfc_lane,power_mw,25.302
-rfc_lane,setup_slack_ns,0.132047
+rfc_lane,power_mw,25.3654
+rfc_lane,setup_slack_ns,0.138783
 rfc_lane,synth_cells,14241
 rfc_lane,timed_endpoints,12184
-rfc_lane,wire_length_um,94919.5
+rfc_lane,wire_length_um,96281.8
 rfc_top,bench_compress_blocks_per_cycle,8
 rfc_top,bench_cycles,4596
 rfc_top,bench_decompress_blocks_per_cycle,8
