@@ -412,7 +412,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 60
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 60
 set_dont_use $delay_cells
-detailed_placement
+legalize_spread
 optimize_mirroring
 connect_supplies
 check_placement -verbose

@@ -27,8 +27,10 @@ report_stage_timing groute_initial
 
 # TIMING REPAIR ON THE ROUTES
 global_route -start_incremental
+# The slew and load limits get margins, since detailed routing lengthens the long
+# band wires: with none, 121 pins ended over the slew limit (up to 0.41 ns)
 free_test_controls
-repair_design
+repair_design -slew_margin 25 -cap_margin 10
 hold_test_controls
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold first only where the loads' setup slack takes the delay, with 20 ps kept, so
@@ -38,10 +40,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # shift path between neighbouring scan flops then takes one cell, not a string of buffers
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 60
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 60
+# The margin is 15 ps here. The flow times functional mode only, and with 10 ps the
+# sign-off's shift mode read -3.5 ps on two scan paths into clock-gated registers where
+# the flow's last timing read +4.3 ps or more
+repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 60
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 60
 set_dont_use $delay_cells
-detailed_placement
+legalize_spread
 global_route -end_incremental -congestion_report_file $out/reports/groute.incremental.rpt
 
 # ANTENNAS

@@ -112,9 +112,32 @@ global_route -end_incremental -congestion_report_file $out/reports/repair.conges
 
 # ROUTING
 # The router keeps the routed nets and routes the ones without wires; with nothing
-# changed it does not run
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $out/reports/repair.drc.rpt -verbose 1 {*}$::env(ROUTE_ARGS)
+# changed it does not run. Started on a routed database, it can stop on a pin of an
+# untouched net that has no access point (DRT-1231), so such a net loses its wires
+# too and the router starts again.
+set route_log $out/reports/repair.route.log
+for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
+  set failed [catch {
+    tee -file $route_log [list detailed_route -output_drc $out/reports/repair.drc.rpt -verbose 1 {*}$::env(ROUTE_ARGS)]
+  } message]
+  if {!$failed} break
+  set handle [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    error "repair route: $message"
+  }
+  foreach {line pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "repair route: $pin has no access point, [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+  }
 }
 check_antennas -report_file $out/reports/repair.antenna.rpt
 connect_supplies

@@ -64,3 +64,44 @@ proc check_lane_row {} {
   fail_with "illegal lane placements" $problems
 }
 
+
+# CROWDED CORNERS
+# The east end's corners hold the AXI port buffers, their hold delay cells and the
+# capture registers. Where a 5 um bin carried more than about 650 cell pins, the
+# detailed route left a knot of shorts and end-of-line markers on M2 to M4. The
+# legalizer therefore gives the cells of such bins a site of padding on each side,
+# which spreads them into their neighbours, and repeats while a bin is over.
+proc crowded_cells {limit bin} {
+  set block [ord::get_db_block]
+  set size [expr {round($bin * [$block getDbUnitsPerMicron])}]
+  set pins [dict create]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    set box [$inst getBBox]
+    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $size}] [expr {([$box yMin] + [$box yMax]) / 2 / $size}]"
+    dict incr pins $key [llength [$inst getITerms]]
+    dict lappend cells $key $inst
+  }
+  set crowded {}
+  dict for {key count} $pins {
+    if {$count > $limit} {
+      lappend crowded {*}[dict get $cells $key]
+    }
+  }
+  return $crowded
+}
+
+proc legalize_spread {{limit 650} {bin 5.0}} {
+  detailed_placement
+  set last -1
+  for {set round 1} {$round <= 4} {incr round} {
+    set crowded [crowded_cells $limit $bin]
+    puts "spread round $round: [llength $crowded] cells in bins over $limit pins"
+    if {[llength $crowded] == 0 || [llength $crowded] == $last} break
+    set last [llength $crowded]
+    set_placement_padding -instances [lmap inst $crowded {sta::find_instance [$inst getName]}] -left 1 -right 1
+    detailed_placement
+  }
+}
