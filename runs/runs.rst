@@ -43,4 +43,5 @@ tie cells, sign-off         top    7995b7f             final            +9.1    
 new lane, global route      top    9f6aa34, old grid   global route     +10.9     0         +2.1       0         n/a      74,339          top-gds.rst
 new lane, routed            top    9f6aa34, old grid   route            +3.2      0         +4.3       n/a       178      74,339          top-gds.rst
 new lane, partial sign-off  top    9f6aa34, old grid   final            -3.4      -3.4      -3.5       n/a       140      74,339          top-gds.rst
+spread corners, groute      top    b4c9cb4             global route     -24.1     -24.1     +2.0       0         n/a      74,455          top-gds.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -40,9 +40,8 @@ verdict() {
 step lane-layout make THREADS=4 lane-final
 verdict lane-signoff signoff run signoff/rfc_lane.toml -j "$threads" --out build/signoff/rfc_lane
 # The top's detailed route is capped at eleven passes (the router on eight threads), as in
-# the recorded run. The ECO's router took up every net again rather than the touched ones,
-# so the final stage takes the routed database.
-step top-layout make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=10 FINAL_FROM=route top-final
+# the recorded run, and its timing repair swaps flavours only
+step top-layout make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=10 top-final
 step top-sources scripts/check_sources.sh signoff/rfc_top.toml build/rfc_top/sources.toml
 verdict top-signoff signoff run signoff/rfc_top.toml -j "$threads" --out build/signoff/rfc_top
 step own-checks make -k CHECK_THREADS="$threads" checks

@@ -1,155 +1,171 @@
 source [file dirname [info script]]/setup.tcl
 
 # POST-ROUTE TIMING REPAIR, AS AN ECO
-# On the routed database with extracted parasitics: setup and hold repair with every
-# routed cell locked, then only the nets whose pins changed or moved lose their wires
-# and are routed again. Fill comes after, in the final stage.
+# The kit's threshold flavours of a cell share one layout, so a cell swapped between
+# them keeps its place, its pins and its wires. The repair therefore changes masters
+# only, on the routed database with its extracted parasitics, and routes nothing again.
+# Started on the routed top, the router takes up every net again: with four nets
+# touched, a trial read 819,931 markers half way through its first pass.
 open_top_stage route {ss ff}
 set_flow_rc
-dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Each corner gets the extracted SPEF by name: read once, the fast corner was left on estimates
-proc read_extracted {name} {
-  global out rcx_rules
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out/$name.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out/$name.spef
-  }
-}
-
-proc report_corner_slack {name} {
-  foreach corner {ss ff} {
-    puts [format "%s %s: setup WNS %.1f ps, hold WNS %.1f ps" $name $corner \
-      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-  }
-}
-
 # EXTRACTED PARASITICS
-# The SDC picks its reference register when read, so the extraction comes first
-read_extracted routed
+# Each corner gets the SPEF by name, and the SDC picks its reference register when
+# read, so the parasitics come first. They are read again after the swaps and the
+# checks: on a trial, the timing after those read the clock spine with 4.5 fF for its
+# extracted 54.8 fF.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/routed.spef
+proc read_routed_parasitics {} {
+  global out
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/routed.spef
+  }
+}
+read_routed_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 report_stage_timing repair_routed
-report_corner_slack repair_routed
+
+# FLAVOURS
+# From slow to fast. A swap is taken only where the two masters have the same size
+# and the same pin shapes.
+set flavours {R L SL}
+
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc flavour_swap {name step} {
+  global flavours
+  set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $base[lindex $flavours $index]]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] ||
+      [$other getHeight] != [$master getHeight] || [pin_shapes $other] ne [pin_shapes $master]} {
+    return ""
+  }
+  return [$other getName]
+}
+
+# The data path's cells of an endpoint's worst path, by instance name
+proc path_cells {endpoint side} {
+  set cells {}
+  foreach path_end [find_timing_paths -to [sta::find_pin $endpoint] -path_delay $side \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  return $cells
+}
+
+proc failing_endpoints {side target} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay $side -slack_max $target \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path_end endpoint]]
+  }
+  return $names
+}
+
+# A cell on the path is swapped one flavour at a time (faster for setup, slower for
+# hold) and kept only where every path through its output keeps the other check's
+# target. Paths are read again after each change, since an edit invalidates them.
+proc trade_flavours {side target other_target} {
+  set step [expr {$side eq "max" ? 1 : -1}]
+  set other [expr {$side eq "max" ? "slack_min" : "slack_max"}]
+  set own [expr {$side eq "max" ? "slack_max" : "slack_min"}]
+  set swaps 0
+  set left 0
+  foreach endpoint [failing_endpoints $side $target] {
+    set tried {}
+    while {[get_property [sta::find_pin $endpoint] $own] < $target} {
+      set cell ""
+      foreach name [path_cells $endpoint $side] {
+        if {$name ni $tried && [flavour_swap $name $step] ne ""} {
+          set cell $name
+          break
+        }
+      }
+      if {$cell eq ""} break
+      lappend tried $cell
+      set inst [sta::find_instance $cell]
+      set master [get_property $inst ref_name]
+      replace_cell $inst [flavour_swap $cell $step]
+      set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+      if {[get_property $output $other] < $other_target} {
+        replace_cell $inst $master
+      } else {
+        incr swaps
+      }
+    }
+    if {[get_property [sta::find_pin $endpoint] $own] < $target} {
+      incr left
+    }
+  }
+  puts "repair $side: $swaps flavour swaps, $left endpoints still under $target ps"
+}
 
 # REPAIR
-# Every placed cell is locked, so that the legalizer moves only new and resized ones.
-# Each cell's master and place and each net's pins are noted first.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set cells [dict create]
-set nets [dict create]
-set locked {}
+# Targets above zero, since sign-off's own extraction read up to 7 ps worse than the
+# flow's on the earlier tops
+set setup_target 8
+set hold_target 8
+set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets [$net getName] [net_pins $net]
-  }
+for {set round 1} {$round <= 3} {incr round} {
+  trade_flavours max $setup_target $hold_target
+  trade_flavours min $hold_target $setup_target
+  read_routed_parasitics
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "repair round %d: setup WNS %.1f ps, hold WNS %.1f ps" $round $setup $hold]
+  if {$setup >= $setup_target && $hold >= $hold_target} break
 }
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
-# Hold first within the setup slack, then whatever it costs setup, as after the tree
-repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 10
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# TOUCHED NETS
-# A net loses its wire where its pins changed (new, removed or swapped cells) or where
-# any of its cells is resized or moved
-set touched [dict create]
-set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set gone 0
-dict for {name cell} $cells {
-  if {[$block findInst $name] eq "NULL"} {
-    incr gone
-  }
-}
-puts "repair: $changed cells new, resized or moved, $gone removed; [dict size $touched] nets to route again"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $out/reports/repair.congestion.rpt
+puts "repair: $swapped cells swapped between flavours, no cell added, moved or routed"
 
-# ROUTING
-# The router keeps the routed nets and routes the ones without wires; with nothing
-# changed it does not run. Started on a routed database, it can stop on a pin of an
-# untouched net that has no access point (DRT-1231), so such a net loses its wires
-# too and the router starts again.
-set route_log $out/reports/repair.route.log
-for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
-  set failed [catch {
-    tee -file $route_log [list detailed_route -output_drc $out/reports/repair.drc.rpt -verbose 1 {*}$::env(ROUTE_ARGS)]
-  } message]
-  if {!$failed} break
-  set handle [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {$attempt >= 4 || [llength $pins] == 0} {
-    error "repair route: $message"
-  }
-  foreach {line pin} $pins {
-    set pin [string map {\\ {}} $pin]
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "repair route: $pin has no access point, [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched [$net getName] $net
-  }
-}
-check_antennas -report_file $out/reports/repair.antenna.rpt
+# CHECKS
 connect_supplies
+check_placement -verbose
 check_supplies
 check_constrained $out/reports/repair.setup.txt
 check_lane_row
-
-# The database is written before extraction, which drops the router's patches
 save_stage repair
 
 # REPORTS
-read_extracted repair
+read_routed_parasitics
 report_stage_timing repair
-report_corner_slack repair
+foreach corner {ss ff} {
+  puts [format "repair %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
 report_design_area

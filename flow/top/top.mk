@@ -23,11 +23,10 @@ TOP_LANE_LIB_SS ?= build/rfc_lane/rfc_lane_ss.lib
 TOP_LANE_LIB_FF ?= build/rfc_lane/rfc_lane_ff.lib
 TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF)
 TOP_LANE_GDS ?= build/rfc_lane/final.gds
-# The detailed router's threads, and caps on its passes in the route and repair stages
-# (empty: none), so that a route that is not converging still ends with a database
+# The detailed router's threads, and a cap on its passes (empty: none), so that a route
+# that is not converging still ends with a database
 ROUTE_THREADS ?= $(THREADS)
 ROUTE_ITERATIONS ?=
-REPAIR_ITERATIONS ?= $(ROUTE_ITERATIONS)
 ROUTE_RUN = THREADS=$(ROUTE_THREADS) STAGE_SETTINGS="DESIGN|ROUTE_ARGS" $(TOP_RUN)
 ROUTE_OPENROAD = openroad -threads $(ROUTE_THREADS) -no_init -exit
 # The lane's mean register arrival behind its clock pin, measured on its routed database
@@ -74,11 +73,11 @@ top-route: top-groute
 	  $(TOP_LANE_VIEWS) $(TOP_OUT)/groute.odb -- $(ROUTE_OPENROAD) flow/top/route.tcl
 
 top-repair: top-route
-	ROUTE_ARGS="$(if $(REPAIR_ITERATIONS),-droute_end_iter $(REPAIR_ITERATIONS))" $(ROUTE_RUN) repair $(TOP_OUT)/repair.odb -- flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC) \
-	  $(TOP_LANE_VIEWS) $(TOP_OUT)/route.odb -- $(ROUTE_OPENROAD) flow/top/repair.tcl
+	$(TOP_RUN) repair $(TOP_OUT)/repair.odb -- flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  $(TOP_LANE_VIEWS) $(TOP_OUT)/route.odb -- $(OPENROAD) flow/top/repair.tcl
 
 # The routed picture is kept with the run records. FINAL_FROM=route takes the routed
-# database without the ECO's repair.
+# database without the ECO's flavour swaps.
 FINAL_FROM ?= repair
 top-final: top-$(FINAL_FROM)
 	FINAL_FROM=$(FINAL_FROM) STAGE_SETTINGS="DESIGN|FINAL_FROM" $(TOP_RUN) final $(TOP_OUT)/final.gds -- \
