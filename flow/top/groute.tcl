@@ -46,48 +46,6 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 60
 repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 60
 set_dont_use $delay_cells
-
-# HOLD CELLS ON SETUP MISSES
-# The kit's delay cells are about three times slower at SS than at FF. Where two of
-# them fix one fast-corner hold miss (the AXI read data into the east end's capture
-# registers, -24.1 ps at SS after this stage), the slow corner loses its setup. On
-# each failing setup path, a delay cell is swapped for the next smaller one while
-# every path through it keeps the hold margin, and swapped back where one does not.
-# Paths are read as names first, since an edit invalidates them.
-set hold_margin 10
-set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
-set candidates {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [get_cells -of_objects $pin]
-    if {[regexp {^HB[2-4]xp67_} [get_property $inst ref_name]]} {
-      lappend cells [get_full_name $inst]
-    }
-  }
-  if {[llength $cells]} {
-    lappend candidates [get_full_name [get_property $path_end endpoint]] $cells
-  }
-}
-set traded 0
-foreach {endpoint cells} $candidates {
-  foreach name $cells {
-    if {[get_property [sta::find_pin $endpoint] slack_max] >= 0} break
-    set inst [sta::find_instance $name]
-    set master [get_property $inst ref_name]
-    regexp {^(HB[2-4]xp67)(_ASAP7_75t_.*)$} $master -> kind flavour
-    replace_cell $inst [dict get $smaller $kind]$flavour
-    if {[get_property [sta::find_pin $name/Y] slack_min] < $hold_margin} {
-      replace_cell $inst $master
-    } else {
-      incr traded
-    }
-  }
-}
-puts "hold cells traded for setup: $traded on [expr {[llength $candidates] / 2}] endpoints"
-
 legalize_spread
 global_route -end_incremental -congestion_report_file $out/reports/groute.incremental.rpt
 

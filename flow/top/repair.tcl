@@ -10,11 +10,14 @@ open_top_stage route {ss ff}
 set_flow_rc
 set block [ord::get_db_block]
 
+# The SPEF reader takes a net named like a cell for that cell's pins, and left the
+# clock spine without parasitics here (spine_half_0 at 11 ps for its 58 ps)
+source [file dirname [info script]]/names.tcl
+
 # EXTRACTED PARASITICS
 # Each corner gets the SPEF by name, and the SDC picks its reference register when
 # read, so the parasitics come first. They are read again after the swaps and the
-# checks: on a trial, the timing after those read the clock spine with 4.5 fF for its
-# extracted 54.8 fF.
+# checks, which can drop them.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/routed.spef
 proc read_routed_parasitics {} {

@@ -73,7 +73,7 @@ top-route: top-groute
 	  $(TOP_LANE_VIEWS) $(TOP_OUT)/groute.odb -- $(ROUTE_OPENROAD) flow/top/route.tcl
 
 top-repair: top-route
-	$(TOP_RUN) repair $(TOP_OUT)/repair.odb -- flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC) \
+	$(TOP_RUN) repair $(TOP_OUT)/repair.odb -- flow/top/repair.tcl flow/top/names.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_LANE_VIEWS) $(TOP_OUT)/route.odb -- $(OPENROAD) flow/top/repair.tcl
 
 # The routed picture is kept with the run records. FINAL_FROM=route takes the routed
@@ -81,7 +81,7 @@ top-repair: top-route
 FINAL_FROM ?= repair
 top-final: top-$(FINAL_FROM)
 	FINAL_FROM=$(FINAL_FROM) STAGE_SETTINGS="DESIGN|FINAL_FROM" $(TOP_RUN) final $(TOP_OUT)/final.gds -- \
-	  flow/top/final.tcl flow/top/gds.py flow/routed_image.py $(TOP_COMMON) $(TOP_SDC) $(TOP_LANE_VIEWS) \
+	  flow/top/final.tcl flow/top/names.tcl flow/top/gds.py flow/routed_image.py $(TOP_COMMON) $(TOP_SDC) $(TOP_LANE_VIEWS) \
 	  $(TOP_LANE_GDS) $(TOP_OUT)/$(FINAL_FROM).odb -- $(OPENROAD) flow/top/final.tcl
 	cp $(TOP_OUT)/routed.png runs/rfc_top_routed.png
 
