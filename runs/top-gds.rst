@@ -544,3 +544,47 @@ inside their limits. Still open: the knot at the south-east corner, the via
 stacks beside lane 7, the slew of 121 pins, and a setup and hold repair that
 works on the routed top. The database of this run is not kept with the
 project; ``make`` rebuilds it.
+
+Post-route repair by flavour swaps
+----------------------------------
+
+The post-route repair reroutes nets after its edits, and on the top the router
+does not keep the routed nets: run on the rebuilt top's routed database with
+four nets touched, it read 635,411 markers at 30% and 819,931 at 50% of its
+first pass (stopped). On the lane the same stage routes every net again too
+(5,182 markers after its first pass against 5,264 in the route stage), which
+is affordable there and not at the top.
+
+The repair therefore changes masters only. The kit's R, L and SL flavours of a
+cell share one layout, so a swap keeps the cell's place, pins and wires. On each
+endpoint under 8 ps, the cells of its worst path are swapped one flavour at a
+time, faster for setup and slower for hold, and a swap is kept only where every
+path through the cell's output keeps the other check's 8 ps (commit 3db9bb2).
+
+The first trial read the routed database as saved, where 111 clock buffer
+output nets carry their buffer's name. The SPEF reader then took those nets for
+the buffers' pins (STA-1652) and left the spine without parasitics
+(``spine_half_0`` at 11.1 ps against 57.6 ps after the final stage's renaming),
+so the repair judged a clock that was 77 ps too early. The repair now renames
+those nets first, as the final stage does (commit 23bfcba). The same reading
+explains why the route stage's own timing read +3.2 / +4.3 ps on the rebuilt
+top where the final stage read -4.9 / -3.5 ps.
+
+On the rebuilt top's routed database (a trial in its own folder, final stage
+and ``--only slack`` run on its result):
+
+==========================  =====================  =====================
+item                        before                 after 23 swaps
+==========================  =====================  =====================
+flow, setup WNS at SS       -4.9 ps                +8.7 ps
+flow, hold WNS              -3.5 ps (FF)           +2.4 ps (SS)
+sign-off slack, setup       -3.4 ps                +10.3 ps
+sign-off slack, hold        -3.5 ps (shift, FF)    +4.2 ps
+sign-off slack check        fail                   pass, 33 of 33 items
+==========================  =====================  =====================
+
+Two hold endpoints stay under the repair's 8 ps, each with every cell of its
+path at the slowest flavour: ``scan_in[4]`` through one buffer into a scan input
+(+2.4 ps at SS), and a ``row_start`` register, now swapped to R, into a scan
+input (+6.0 ps at FF). No cell is added, moved or routed, so routing, DRC and
+LVS are those of the routed database.
