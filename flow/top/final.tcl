@@ -3,6 +3,8 @@ source [file dirname [info script]]/setup.tcl
 open_top_stage $::env(FINAL_FROM) {ss ff}
 
 source [file dirname [info script]]/names.tcl
+set block [ord::get_db_block]
+separate_net_names $block
 
 # FILL
 filler_placement $fill_cells

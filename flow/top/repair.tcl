@@ -10,9 +10,10 @@ open_top_stage route {ss ff}
 set_flow_rc
 set block [ord::get_db_block]
 
-# The SPEF reader takes a net named like a cell for that cell's pins, and left the
-# clock spine without parasitics here (spine_half_0 at 11 ps for its 58 ps)
+# Without this, the clock spine read no parasitics here (spine_half_0 at 11 ps for
+# its 58 ps)
 source [file dirname [info script]]/names.tcl
+separate_net_names $block
 
 # EXTRACTED PARASITICS
 # Each corner gets the SPEF by name, and the SDC picks its reference register when
@@ -162,7 +163,25 @@ check_placement -verbose
 check_supplies
 check_constrained $out/reports/repair.setup.txt
 check_lane_row
-save_stage repair
+
+# DATABASE
+# Extraction drops the router's patches (13 M2 shapes went missing from the GDS), so
+# the database is written from a fresh copy of the routed one with the same swaps
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $out/route.odb
+set routed_block [[$routed getChip] getBlock]
+separate_net_names $routed_block
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters $name] eq $master} continue
+  set copy [$routed_block findInst $name]
+  if {$copy eq "NULL" || ![$copy swapMaster [$routed findMaster $master]]} {
+    error "repair: $name cannot take $master in the routed copy"
+  }
+}
+odb::write_db $routed $out/repair.odb
+write_verilog $out/repair.v
 
 # REPORTS
 read_routed_parasitics
