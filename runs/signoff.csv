@@ -19,16 +19,16 @@ rfc_top,bench_compress_blocks_per_cycle,8
 rfc_top,bench_cycles,4596
 rfc_top,bench_decompress_blocks_per_cycle,8
 rfc_top,bench_hit_latency_cycles,9
-rfc_top,cell_area_um2,6834.96
+rfc_top,cell_area_um2,6940.25
 rfc_top,core_area_um2,100928
 rfc_top,die_area_um2,102494
 rfc_top,excepted_endpoints,636
 rfc_top,exceptions,15
-rfc_top,hold_slack_ns,-0.000486
+rfc_top,hold_slack_ns,0.008708
 rfc_top,max_delays_ns,1
 rfc_top,period_ns,1
-rfc_top,power_mw,220.707
-rfc_top,setup_slack_ns,0.009129
+rfc_top,power_mw,220.785
+rfc_top,setup_slack_ns,0.00813
 rfc_top,synth_cells,24226
-rfc_top,timed_endpoints,44711
-rfc_top,wire_length_um,523984
+rfc_top,timed_endpoints,44697
+rfc_top,wire_length_um,528655

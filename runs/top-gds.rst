@@ -588,3 +588,37 @@ path at the slowest flavour: ``scan_in[4]`` through one buffer into a scan input
 (+2.4 ps at SS), and a ``row_start`` register, now swapped to R, into a scan
 input (+6.0 ps at FF). No cell is added, moved or routed, so routing, DRC and
 LVS are those of the routed database.
+
+Crowded corners spread, repaired by flavour swaps
+-------------------------------------------------
+
+The top was built again from its floorplan on the lane of commit de7b2e5 with
+the V6 cut pitch, the spreading of crowded bins, the slew and load margins and
+the 15 ps hold margin at global route (commit b4c9cb4), the same thread counts
+and eleven capped route passes, then repaired by flavour swaps and finished
+(commits b15bdbd and earlier, ``make top-final ROUTE_THREADS=8
+ROUTE_ITERATIONS=10``).
+
+The spreading pads the cells of every 5 um bin over 650 cell pins by a site on
+each side and legalizes again. After the tree it emptied such bins in two
+rounds (738, then 316 cells); after global route four rounds left 145 cells in
+crowded bins, and the densest bin went from 841 to 704 pins. The router's
+markers fell 19,578, 4,540, 4,154, 1,141, 798, 608, 439, 348, 340, 302 and 85
+over the eleven passes (the rebuilt top: 17,833 to 178). Of the 85, 61 are
+still at the south-east corner (x 525 to 535 um, y 0 to 20 um) and 12 beside
+lane 7's pins. The corner's markers lie where the 256 AXI read data nets drop
+from their M4 and M6 pins to the input buffers and hold delay cells, within
+about 5 um of the edge (x 526 to 531 um, y 3 to 11 um), so the spreading of
+cells did not reach their cause.
+
+Global route read setup -24.1 ps on one endpoint, an AXI read data input whose
+fast-corner hold had taken two HB4 delay cells (about 160 ps each at SS). The
+route stage read -66.6 ps and +0.8 ps, with the clock spine's parasitics lost
+to the net names (see above). With the names separated, the repair read
+-67.2 ps and -2.8 ps, and 42 flavour swaps (35 for setup, 7 for hold) took it
+to +8.0 ps and +8.7 ps in one round.
+
+The first final database lost the router's patches, since the repair saved
+the database it had extracted: sign-off then read 13 M2 shapes missing from the
+GDS and 16,182 minimum-area markers. The repair now applies its swaps to a fresh
+copy of the routed database (commit b15bdbd).

@@ -131,15 +131,85 @@ proc trade_flavours {side target other_target} {
   puts "repair $side: $swaps flavour swaps, $left endpoints still under $target ps"
 }
 
+# Masters as routed, to find the swaps
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# SPINE BALANCE
+# The router can put one branch of a long spine net on M4 and the other on M6: on one
+# run the east half's buffer was driven 27.6 ps after the west half's, and lanes 4 to
+# 7's clock pins stood 35 ps after lanes 0 to 3's. Every cell between the clock port
+# and the lanes' clock pins is tried in each flavour, and the swap that brings the
+# eight pins closest together at SS is kept, until none helps by 0.5 ps. The data
+# paths are repaired after it.
+proc lane_pin_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins u_lane_*/clk] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc lane_pin_spread {} {
+  set arrivals [lane_pin_arrivals]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+set clock_cells {}
+foreach pin [get_pins u_lane_*/clk] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$driver getITerms]] > 4} break
+    set name [$driver getName]
+    if {$name ni $clock_cells} {
+      lappend clock_cells $name
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+}
+puts [format "spine balance: %d cells, lane pins %s ps" [llength $clock_cells] \
+  [join [lmap arrival [lane_pin_arrivals] {format %.1f $arrival}]]]
+set spread [lane_pin_spread]
+while {1} {
+  set best_spread [expr {$spread - 0.5}]
+  set best {}
+  foreach name $clock_cells {
+    set inst [sta::find_instance $name]
+    set master [get_property $inst ref_name]
+    foreach step {1 -1} {
+      set other [flavour_swap $name $step]
+      if {$other eq ""} continue
+      replace_cell $inst $other
+      set trial [lane_pin_spread]
+      replace_cell $inst $master
+      if {$trial < $best_spread} {
+        set best_spread $trial
+        set best [list $inst $other]
+      }
+    }
+  }
+  if {![llength $best]} break
+  replace_cell {*}$best
+  set spread [lane_pin_spread]
+}
+puts [format "spine balance: lane pins %s ps, spread %.1f ps" \
+  [join [lmap arrival [lane_pin_arrivals] {format %.1f $arrival}]] $spread]
+
 # REPAIR
 # Targets above zero, since sign-off's own extraction read up to 7 ps worse than the
 # flow's on the earlier tops
 set setup_target 8
 set hold_target 8
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 for {set round 1} {$round <= 3} {incr round} {
   trade_flavours max $setup_target $hold_target
   trade_flavours min $hold_target $setup_target
