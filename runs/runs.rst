@@ -44,4 +44,7 @@ new lane, global route      top    9f6aa34, old grid   global route     +10.9   
 new lane, routed            top    9f6aa34, old grid   route            +3.2      0         +4.3       n/a       178      74,339          top-gds.rst
 new lane, partial sign-off  top    9f6aa34, old grid   final            -3.4      -3.4      -3.5       n/a       140      74,339          top-gds.rst
 spread corners, groute      top    b4c9cb4             global route     -24.1     -24.1     +2.0       0         n/a      74,455          top-gds.rst
+swap repair, rebuilt top    top    9f6aa34, 23bfcba    final            +10.3     0         +4.2       n/a       n/r      74,339          top-gds.rst
+spread corners, routed      top    b4c9cb4             route            -66.6     -243.6    +0.8       n/a       85       74,455          top-gds.rst
+swap repair, sign-off       top    b15bdbd             final            +8.1      0         +8.7       n/a       2        74,455          top-gds.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -141,9 +141,12 @@ foreach inst [$block getInsts] {
 # The router can put one branch of a long spine net on M4 and the other on M6: on one
 # run the east half's buffer was driven 27.6 ps after the west half's, and lanes 4 to
 # 7's clock pins stood 35 ps after lanes 0 to 3's. Every cell between the clock port
-# and the lanes' clock pins is tried in each flavour, and the swap that brings the
-# eight pins closest together at SS is kept, until none helps by 0.5 ps. The data
-# paths are repaired after it.
+# and the lanes' clock pins is tried in its faster flavours, and the swap that brings
+# the eight pins closest together at SS is kept, until the pins lie within 20 ps (the
+# flat skew's 100 ps less the lane's own 74 ps, with margin) or no swap helps by
+# 0.5 ps. Only the late side is moved, and no further than needed: slowing the early
+# side as well, to a 5.2 ps spread, took a scan input's hold at SS from +16.3 to
+# -3.2 ps, and one slower spine buffer alone to -2.2 ps.
 proc lane_pin_arrivals {} {
   set arrivals {}
   foreach pin [get_pins u_lane_*/clk] {
@@ -180,13 +183,14 @@ foreach pin [get_pins u_lane_*/clk] {
 puts [format "spine balance: %d cells, lane pins %s ps" [llength $clock_cells] \
   [join [lmap arrival [lane_pin_arrivals] {format %.1f $arrival}]]]
 set spread [lane_pin_spread]
-while {1} {
+set spread_target 20.0
+while {$spread > $spread_target} {
   set best_spread [expr {$spread - 0.5}]
   set best {}
   foreach name $clock_cells {
     set inst [sta::find_instance $name]
     set master [get_property $inst ref_name]
-    foreach step {1 -1} {
+    foreach step {1} {
       set other [flavour_swap $name $step]
       if {$other eq ""} continue
       replace_cell $inst $other
@@ -204,6 +208,11 @@ while {1} {
 }
 puts [format "spine balance: lane pins %s ps, spread %.1f ps" \
   [join [lmap arrival [lane_pin_arrivals] {format %.1f $arrival}]] $spread]
+
+# The SDC picks its reference register at the mean arrival when read, so it is read
+# again on the balanced tree, as sign-off will
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # REPAIR
 # Targets above zero, since sign-off's own extraction read up to 7 ps worse than the
