@@ -47,4 +47,5 @@ spread corners, groute      top    b4c9cb4             global route     -24.1   
 swap repair, rebuilt top    top    9f6aa34, 23bfcba    final            +10.3     0         +4.2       n/a       n/r      74,339          top-gds.rst
 spread corners, routed      top    b4c9cb4             route            -66.6     -243.6    +0.8       n/a       85       74,455          top-gds.rst
 swap repair, sign-off       top    b15bdbd             final            +8.1      0         +8.7       n/a       2        74,455          top-gds.rst
+spine balance, sign-off     top    c492084             final            +9.4      0         +8.4       n/a       2        74,455          top-gds.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -24,11 +24,11 @@ rfc_top,core_area_um2,100928
 rfc_top,die_area_um2,102494
 rfc_top,excepted_endpoints,636
 rfc_top,exceptions,15
-rfc_top,hold_slack_ns,0.008708
+rfc_top,hold_slack_ns,0.008365
 rfc_top,max_delays_ns,1
 rfc_top,period_ns,1
-rfc_top,power_mw,220.785
-rfc_top,setup_slack_ns,0.00813
+rfc_top,power_mw,220.801
+rfc_top,setup_slack_ns,0.009387
 rfc_top,synth_cells,24226
 rfc_top,timed_endpoints,44697
 rfc_top,wire_length_um,528655

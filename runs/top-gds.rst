@@ -622,3 +622,70 @@ The first final database lost the router's patches, since the repair saved
 the database it had extracted: sign-off then read 13 M2 shapes missing from the
 GDS and 16,182 minimum-area markers. The repair now applies its swaps to a fresh
 copy of the routed database (commit b15bdbd).
+
+The lanes' clock pins spread 40.1 ps after routing (212.1 to 252.2 ps at SS,
+against 215.2 to 220.8 ps at the tree), and the flat skew of that database read
+114.9 ps. The spine's root net reached the east half's buffer 27.6 ps after the
+west half's, with 166 ps of slew at its input: the router put its east branch
+on M4 and its west branch on M6 (the rebuilt top had them the other way round,
+and a 15 ps difference). The repair now balances the pins first, by the
+flavours of the 15 cells between the clock port and the lanes' clock pins
+(commit c492084). Three settings were tried on the same routed database:
+
+===============================  ============  ===========  ==========  ==========
+balance                          pin spread    swaps        setup SS    hold SS
+===============================  ============  ===========  ==========  ==========
+none (commit b15bdbd)            40.1 ps       42           +8.0 ps     +16.3 ps
+both sides, to the least spread  5.2 ps        183          +17.8 ps    -3.2 ps
+both sides, to 20 ps             10.5 ps       56           +8.1 ps     -2.2 ps
+faster flavours only, to 20 ps   20.0 ps       43           +8.6 ps     +4.9 ps
+===============================  ============  ===========  ==========  ==========
+
+Setup and hold are the final stage's, but for the third row, whose final stage
+was not run (its figures are the repair's, with the SDC read again after the
+balance). The second row's repair had kept the reference register picked before
+the balance and read +7.1 ps and +14.3 ps, so the SDC is now read again after
+it. The hold miss is ``scan_in[4]`` into a scan input of the tile manager.
+Slowing the early side moves the band's registers there away from the mean that
+the port budgets count from, so only the late side is moved, and only as far as
+the flat skew needs.
+
+Sign-off of the balanced top (``signoff run signoff/rfc_top.toml -j 8
+--record`` and ``make checks`` on the layouts of commit c492084):
+
+=======================  ======================  ======================
+item                     rebuilt on new lane     balanced, commit c492084
+=======================  ======================  ======================
+route markers, last      178 (140 in sign-off)   85 (66 and 47 shorts)
+setup, SS                -3.4 ps (1 endpoint)    +9.4 ps
+hold                     -3.5 ps (shift, FF)     +8.4 ps (SS)
+pins over slew, SS       121                     8
+LVS shorts               22                      4
+DRC markers, sampled     not run                 2 (M4.S.1)
+clock skew, port skew    50.4 / 25.2 ps          56.4 / 29.3 ps
+static drop VDD / VSS    1.65% / 1.48%           1.65% / 1.46%
+placed cells             39,292                  40,295
+verdict                  partial                 SIGNOFF OPEN
+flat skew, SS / FF       95.4 / 63.4 ps          99.7 / 66.8 ps
+flat setup, SS           -1.5 ps                 +9.4 ps
+flat hold, SS / FF       -3.6 / -3.5 ps          -0.3 / +7.3 ps
+lane budgets             all 8 pass              all 8 pass, SS and FF
+SLVT share               7.73%                   7.69%
+=======================  ======================  ======================
+
+The verdict is open on routing, DRC, LVS, slew and levels (the lane's open
+mutant bar). The two DRC markers and most of the routing markers and shorts sit
+in the south-east corner; the V6 markers of the grid's via stacks are gone.
+The flat hold miss is ``scan_in[4]`` into ``u_tile_manager.entry_tag[826]_reg``
+through one buffer already at its slowest flavour: flat timing takes its
+reference register 14 ps earlier than the top alone, since its mean includes
+the lanes' registers. The 8 slew pins are long nets from weak drivers
+(``place6276/A`` on ``u_write_engine.response_row_last``), which the repair's
+swaps do not address yet.
+
+Still open: the south-east corner, where the read data wires need room to drop
+from their pins (pins spread over the edge, or their first cells kept away from
+it); routing the spine's nets on M6 and M7 only, so that the balance is not left
+to the router's layer choice; slew repair on the routed top; and the flat hold
+of the one scan input. The databases of this run are not kept with the project;
+``make`` rebuilds them.
