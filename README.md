@@ -2,40 +2,40 @@
 
 Trimline-RFC is the reference-frame recompression engine of a video decoder chip. Deblocked 4x2 blocks of 8-bit samples are coded at a fixed 2:1 ratio into 32-bit words on their way to memory, and motion compensation reads them back through a tile buffer that decodes on the fly. The engine is eight hardened codec lanes (`rfc_lane`, each a compressor, a decompressor, two 256x64 staging SRAMs and two 128x64 tile-buffer SRAMs) in a row over a band of shared logic (`rfc_top`: deblocking distributor, write engine, tile manager, pixel merge, AHB-Lite register port, AXI4 256-bit read and write ports). It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed engine: eight lanes over the band (top of commit 7995b7f, record "Top to GDS")](runs/rfc_top_routed.png)
+![Routed engine: eight lanes over the band (top of commit c492084, record "Crowded corners spread, repaired by flavour swaps")](runs/rfc_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and the sign-off command has run on both. The lane passes every check but the mutant bar (SIGNOFF OPEN). The top's detailed route converged to 320 markers in eleven passes, nearly all at the east edge pins, and its sign-off fails on routing, DRC (almost all in the power grid's via stacks), LVS, a 0.5 ps hold miss and slew (see "Status"). The fixes for the pins and the band's clock target are built into a rebuilt top (178 markers, flat skew and lane budgets within their limits, partial sign-off); the fix for the via stacks is committed but not yet built. The RTL is frozen at commit 4ecd613.
+The design is **not signed off**. Both levels are routed to GDS and the sign-off command has run in full on both. The lane passes every check but the mutant bar (SIGNOFF OPEN). The top (commit c492084) meets setup and hold at both corners and in both modes, IR, clocks, power and the bench, and reads SIGNOFF OPEN on the unfinished corner of its detailed route (66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 pins over the slew limit and the lane's open verdict. Flat timing across the levels meets setup and the skew limit and misses hold by 0.3 ps on one scan input. The RTL is frozen at commit 4ecd613.
 
 ## Targets and results
 
-Each figure names the commit of the sources and the run it comes from. Figures from the flow before routing rest on estimated wire parasitics; every figure that includes an SRAM path or the lanes' views rests on the SRAMs' typical-only Liberty and is an estimate.
+Each figure names the commit of the sources and the run it comes from. Figures from the flow before routing rest on estimated wire parasitics; every figure that includes an SRAM path or the lanes' views rests on the SRAMs' typical-only Liberty and is an estimate. "Top sign-off" is `signoff run signoff/rfc_top.toml -j 8 --record` on the top of commit c492084 (lane of commit de7b2e5), and the own checks are `make checks` on the same layouts (record runs/top-gds.rst, "Crowded corners spread, repaired by flavour swaps").
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| compress throughput | at least 7.9 blocks a cycle | 8.00 | bench `test=workload`, top sign-off on the routed top (sources of commit 7995b7f), runs/top-gds.rst |
+| compress throughput | at least 7.9 blocks a cycle | 8.00 | bench `test=workload`, top sign-off |
 | decompress throughput | at least 7.9 blocks a cycle | 8.00 | same run |
 | tile-hit latency | at most 10 cycles | 9 | same run |
 | lane setup, 1.0 GHz | no negative slack | +138.8 ps at SS, +272.7 ps at FF (extracted; SRAM paths are estimates) | lane sign-off on the flow of commit de7b2e5, runs/lane-clock-budgets.rst |
 | lane hold | no negative slack | +10.3 ps at FF, +32.7 ps at SS | same lane run |
-| lane clock insertion | at most 350 ps | 243 ps at SS (sign-off); 234.7 to 308.3 ps to every flop and SRAM at SS, own script | same lane run; scripts/clock_tree_check.tcl on its final layout |
-| skew | at most 100 ps | lane 73.6 ps at SS to every flop and SRAM (own script; 39.1 ps among registers, sign-off), top 57.4 ps (sign-off); flat from the top's clock pin **149.8 ps at SS** in both modes, 94.0 ps at FF (miss); 95.4 ps at SS on the top rebuilt on the new lane (partial sign-off, runs/top-gds.rst) | lane run above; top sign-off; scripts/clock_tree_check.tcl on the routed top of commit 7995b7f with the lane of record "Lane sign-off" |
-| insertion from the top pin | at most 595 ps | 432.3 to 582.1 ps flat at SS, own script; 463.4 ps to the band's registers (sign-off) | same |
-| lane static IR drop | at most 0.5% | 0.496% (estimate: SRAM power from the typical-only views) | lane run above |
-| top static IR drop | at most 2.5% | 1.65% VDD, 1.59% VSS at the 336 bump points (estimate: the lanes' power from their views) | top sign-off, runs/top-gds.rst |
-| power | | 220.7 mW at TT on the workload, 202.4 mW of it in the lanes' views (estimate) | top sign-off |
-| lane DRC | no violation | 0 | lane run above |
-| top setup, 1.0 GHz | no negative slack | +9.1 ps at SS; flat +23.4 ps | top sign-off; scripts/flat_timing.tcl |
-| top hold | no negative slack | **-0.5 ps at FF** (1 endpoint, `dbk_row_end` to the skid buffer); flat **-8.9 ps at FF, -14.7 ps at SS** on `dbk_` inputs to the skid buffer | same |
-| top routing | no overflow, no DRC | global route 0 overflow; detailed route **320 markers** after eleven passes; **33,655 DRC markers** in the sampled windows, 33,578 of them V6 spacing in the grid's via stacks; **26 LVS shorts** | top sign-off, runs/top-gds.rst |
-| slew and capacitance | the kit's limits | **173 pins over the slew limit at SS** (up to 0.41 ns against 0.32); capacitance passes | top sign-off |
-| lane port budgets in eight contexts | hold | against the budgets the routed top's lane was built to, **7 of 8 contexts miss at SS** and 4 of 8 at FF (outputs need down to -68.9 ps); against the new budgets (10 ps in, -65 ps out) **1 of 8 at SS**; all 8 pass at SS and FF on the top rebuilt on the new lane | scripts/lane_budgets.tcl on the routed top of commit 7995b7f |
-| SLVT share | at most 32% of cells | 7.88% of the cells of the top and eight lanes | scripts/slvt_share.tcl, routed top of commit 7995b7f |
-| lane cells | 26,000 planned | 14,241 at synthesis, 17,842 placed | lane run above |
-| top cells | 14,000 planned | 24,226 at synthesis, 39,321 placed | top sign-off, runs/top-gds.rst |
+| lane clock insertion | at most 350 ps | 243 ps at SS (sign-off); 234.7 to 308.3 ps to every flop and SRAM at SS, own script | same lane run; scripts/clock_tree_check.tcl |
+| skew | at most 100 ps | lane 73.6 ps at SS to every flop and SRAM (own script); top 56.4 ps, port registers 29.3 ps (sign-off); flat from the top's clock pin 99.7 ps at SS and 66.8 ps at FF in both modes | lane run; top sign-off; scripts/clock_tree_check.tcl |
+| insertion from the top pin | at most 595 ps | 447.8 to 547.5 ps flat at SS, own script; 444.8 ps to the band's registers (sign-off) | same |
+| lane static IR drop | at most 0.5% | 0.496% (estimate: SRAM power from the typical-only views) | lane run |
+| top static IR drop | at most 2.5% | 1.65% VDD, 1.46% VSS at the 336 bump points (estimate: the lanes' power from their views) | top sign-off |
+| power | | 220.8 mW at TT on the workload, 202.9 mW of it in the lanes' views (estimate) | top sign-off |
+| lane DRC | no violation | 0 | lane run |
+| top setup, 1.0 GHz | no negative slack | +9.4 ps at SS (both modes); flat +9.4 ps at SS | top sign-off; scripts/flat_timing.tcl |
+| top hold | no negative slack | +8.4 ps at SS, +8.7 ps at FF; flat **-0.3 ps at SS** on one endpoint (`scan_in[4]` into a scan input), +7.3 ps at FF | same |
+| top routing | no overflow, no DRC | global route 0 overflow; detailed route 85 router markers after eleven passes; sign-off **66 rule markers and 47 shorts**, 61 of the router's 85 at the south-east corner; **2 DRC markers** (M4 spacing, same corner) in the 216 sampled windows; **4 LVS shorts** | top sign-off, runs/top-gds.rst |
+| slew and capacitance | the kit's limits | **8 pins over the slew limit at SS** (up to 0.41 ns against 0.32), 2 at TT, 1 at FF; capacitance passes | top sign-off |
+| lane port budgets in eight contexts | hold | all 8 contexts pass at SS and FF | scripts/lane_budgets.tcl |
+| SLVT share | at most 32% of cells | 7.69% of the cells of the top and eight lanes | scripts/slvt_share.tcl |
+| lane cells | 26,000 planned | 14,241 at synthesis, 17,842 placed | lane run |
+| top cells | 14,000 planned | 24,226 at synthesis, 40,295 placed | top sign-off |
 | lane outline | 1:2.5 at 54% | 58.050 x 145.260 um (8,432.3 um2) at 54.0% | lane sign-off |
 | top die | | 535.410 x 191.430 um (102,493.5 um2) | top sign-off |
-| lane scan | four chains, shift simulation | 707, 708, 707 and 708 flops, all pass | scripts/scan_shift.sh on the lane's final netlist (record "Lane sign-off") |
-| top scan | 17 chains, shift simulation | 2,025 to 2,029 flops in chains 0 to 15, 248 in chain 16, all pass on the final netlists | scripts/scan_shift.sh, routed top of commit 7995b7f |
+| lane scan | four chains, shift simulation | 707, 708, 707 and 708 flops, all pass | scripts/scan_shift.sh on the lane's final netlist |
+| top scan | 17 chains, shift simulation | 2,025 to 2,029 flops in chains 0 to 15, 248 in chain 16, all pass | scripts/scan_shift.sh on the final netlists |
 | mutants | sign-off bars | top passes (27 of 30, 15 of 20); lane **25 of 30, open** | top sign-off; runs/mutants.rst |
 | coverage | 90% of lines and branches | top 99.9% and 99.2%, lane 100% and 97.9% | top and lane sign-off |
 
@@ -65,9 +65,9 @@ Required tools, all on the project's machine: the installed `signoff` command (t
 ## Status
 
 - The RTL is frozen at commit 4ecd613 (doc/plan.rst, section "RTL freeze"); the misses below call for no RTL change.
-- The lane, on the flow of commit de7b2e5, passes every sign-off check but the mutant bar: 25 of 30 caught, 26 needed. Four of the five survivors change no output in any cycle of any run, and one changes `px_data` only in a core reset before the first read, where the interface leaves it unknown (runs/mutants.rst). Its verdict is SIGNOFF OPEN. That flow joins the SRAM clock pins to the tree by arrival (lane spread 90.5 to 73.6 ps) and widens the lane's hold budgets to 10 ps in and -65 ps out (runs/lane-clock-budgets.rst).
-- The routed top of record is the one of commit 7995b7f, built on the lane of record "Lane sign-off" (sources of commit 1705cc8). Its detailed route converged to 320 markers in eleven passes, 291 of them at the east edge pins, which were drawn 32 nm wide on M4 against the layer's 24 nm. Sign-off (runs/top-gds.rst): setup +9.1 ps, hold -0.5 ps at FF on one endpoint, 173 pins over the slew limit, 26 LVS shorts, and 33,655 DRC markers, of which 33,578 are V6 spacing in the power grid's M2 to M7 via stacks. IR is 1.65%. The verdict is SIGNOFF FAIL, because two pending rows had nothing left failing under them; with those rows removed, slack and electrical run alone read OPEN.
-- Own checks on that top: SLVT share, scan shift and flat setup pass; the flat skew (149.8 ps at SS, from the lanes' clock pins spreading 59 ps after routing), flat hold (-14.7 ps at SS on `dbk_` inputs) and the lane budgets in context miss. The band's clock target had counted the lane's clock port driver twice, so the band's registers stood about 20 ps late against the lanes'.
-- The top rebuilt on the new lane, with the pins and the band's target fixed but the old via stacks, routed to 178 markers (129 in a knot of AXI input buffers at the south-east corner, 44 beside lane 7's pins). A sign-off without DRC and the RTL-level checks reads setup -3.4 ps on one endpoint, hold -3.5 ps at FF on two, 22 LVS shorts and 121 pins over the slew limit; its flat skew (95.4 ps), flat hold (-3.6 ps) and lane budgets (all 8 contexts) are at or inside their limits but for the flat hold (runs/top-gds.rst, "Rebuilt on the new lane").
-- Committed since the top of record, and built into the rebuild except the via stacks: pins at their layer's width, V6 cuts at 80 nm in the grid's stacks, and the band's target taken from the lane's clock port loads (commits de7b2e5 and 9f6aa34). The post-route repair still cannot be used: with four nets touched its router read 294,196 markers in its first pass, and started afresh on the routed top the router finds no access point for some pins, so the final stage takes the routed database; the repair is to move into the routing session.
-- Open items stand in `signoff/pending` with their figures. The planned sizes of the lane and the top are far from the measured counts; the plan's section "Size" keeps the correction. The locked planned sizes are twice the requirements' estimates, which the pending list notes.
+- The lane, on the flow of commit de7b2e5, passes every sign-off check but the mutant bar: 25 of 30 caught, 26 needed. Four of the five survivors change no output in any cycle of any run, and one changes `px_data` only in a core reset before the first read, where the interface leaves it unknown (runs/mutants.rst). Its verdict is SIGNOFF OPEN.
+- The top of record is that of commit c492084, built on that lane from its floorplan. Cells in crowded bins are spread after hold repair, the last electrical repair keeps slew and load margins, and the grid's via stacks use 80 nm cuts. Against the earlier tops, the DRC markers fell from 33,655 to 2 and the slew misses from 121 to 8. The detailed route ended at 85 markers after eleven passes, most of them where the 256 AXI read data nets drop from their east edge pins to their buffers within 5 um of the edge.
+- The post-route repair changes flavours only, since a router started on the routed top takes up every net again. It first balances the lanes' clock pins (40.1 to 20.0 ps, after the router put the spine's east and west branches on different layers), then swaps cells on the failing paths: 43 swaps took the routed top from -67.2 / -2.8 ps to +8.6 / +4.9 ps, and sign-off reads +9.4 / +8.4 ps (runs/top-gds.rst).
+- Still open, each in `signoff/pending` with its figure: the south-east corner's routing (markers, shorts, the 2 DRC markers and the 4 LVS shorts), 8 slew pins, the flat hold of 0.3 ps on one scan input, and the lane's mutant bar, which also leaves the top's `levels` check open. The planned sizes of the lane and the top are far from the measured counts; the plan's section "Size" keeps the correction, and the locked planned sizes are twice the requirements' estimates, which the pending list notes.
+- `make signoff` has not yet been run end to end from a clean checkout; its steps were run one by one on this checkout's builds, with the thread counts it uses.
+- CI (`.ci/run` on a clean clone of commit 791aa97, with an empty HOME): 8 steps passed, 0 failed.
