@@ -190,16 +190,14 @@ while {$spread > $spread_target} {
   foreach name $clock_cells {
     set inst [sta::find_instance $name]
     set master [get_property $inst ref_name]
-    foreach step {1} {
-      set other [flavour_swap $name $step]
-      if {$other eq ""} continue
-      replace_cell $inst $other
-      set trial [lane_pin_spread]
-      replace_cell $inst $master
-      if {$trial < $best_spread} {
-        set best_spread $trial
-        set best [list $inst $other]
-      }
+    set other [flavour_swap $name 1]
+    if {$other eq ""} continue
+    replace_cell $inst $other
+    set trial [lane_pin_spread]
+    replace_cell $inst $master
+    if {$trial < $best_spread} {
+      set best_spread $trial
+      set best [list $inst $other]
     }
   }
   if {![llength $best]} break
