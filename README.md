@@ -70,4 +70,4 @@ Required tools, all on the project's machine: the installed `signoff` command (t
 - The post-route repair changes flavours only, since a router started on the routed top takes up every net again. It first balances the lanes' clock pins (40.1 to 20.0 ps, after the router put the spine's east and west branches on different layers), then swaps cells on the failing paths: 43 swaps took the routed top from -67.2 / -2.8 ps to +8.6 / +4.9 ps, and sign-off reads +9.4 / +8.4 ps (runs/top-gds.rst).
 - Still open, each in `signoff/pending` with its figure: the south-east corner's routing (markers, shorts, the 2 DRC markers and the 4 LVS shorts), 8 slew pins, the flat hold of 0.3 ps on one scan input, and the lane's mutant bar, which also leaves the top's `levels` check open. The planned sizes of the lane and the top are far from the measured counts; the plan's section "Size" keeps the correction, and the locked planned sizes are twice the requirements' estimates, which the pending list notes.
 - `make signoff` has not yet been run end to end from a clean checkout; its steps were run one by one on this checkout's builds, with the thread counts it uses.
-- CI (`.ci/run` on a clean clone of commit 791aa97, with an empty HOME): 8 steps passed, 0 failed.
+- CI (`.ci/run` on a clean clone of commit 8ccf76c, with an empty HOME): 8 steps passed, 0 failed.
