@@ -68,6 +68,6 @@ Required tools, all on the project's machine: the installed `signoff` command (t
 - The lane, on the flow of commit de7b2e5, passes every sign-off check but the mutant bar: 25 of 30 caught, 26 needed. Four of the five survivors change no output in any cycle of any run, and one changes `px_data` only in a core reset before the first read, where the interface leaves it unknown (runs/mutants.rst). Its verdict is SIGNOFF OPEN.
 - The top of record is that of commit c492084, built on that lane from its floorplan. Cells in crowded bins are spread after hold repair, the last electrical repair keeps slew and load margins, and the grid's via stacks use 80 nm cuts. Against the earlier tops, the DRC markers fell from 33,655 to 2 and the slew misses from 121 to 8. The detailed route ended at 85 markers after eleven passes, most of them where the 256 AXI read data nets drop from their east edge pins to their buffers within 5 um of the edge.
 - The post-route repair changes flavours only, since a router started on the routed top takes up every net again. It first balances the lanes' clock pins (40.1 to 20.0 ps, after the router put the spine's east and west branches on different layers), then swaps cells on the failing paths: 43 swaps took the routed top from -67.2 / -2.8 ps to +8.6 / +4.9 ps, and sign-off reads +9.4 / +8.4 ps (runs/top-gds.rst).
-- Still open, each in `signoff/pending` with its figure: the south-east corner's routing (markers, shorts, the 2 DRC markers and the 4 LVS shorts), 8 slew pins, the flat hold of 0.3 ps on one scan input, and the lane's mutant bar, which also leaves the top's `levels` check open. The planned sizes of the lane and the top are far from the measured counts; the plan's section "Size" keeps the correction, and the locked planned sizes are twice the requirements' estimates, which the pending list notes.
+- Still open, each in `signoff/pending` with its figure: the south-east corner's routing (markers, shorts, the 2 DRC markers and the 4 LVS shorts), 8 slew pins, the flat hold of 0.3 ps on one scan input, and the lane's mutant bar, which also leaves the top's `levels` check open. The plan's section "Size" keeps the measured sizes against the planned ones; the limits' `cells` values are ceilings on synthesis, not planned sizes.
 - `make signoff` has not yet been run end to end from a clean checkout; its steps were run one by one on this checkout's builds, with the thread counts it uses.
 - CI (`.ci/run` on a clean clone of commit 8ccf76c, with an empty HOME): 8 steps passed, 0 failed.
