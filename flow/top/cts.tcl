@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-source $::env(FLOW_DIR)/common/scan.tcl
+source [file dirname [info script]]/scan.tcl
 
 open_top_stage place {ss ff}
 read_constraints $::env(SDC)
@@ -21,6 +21,21 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# EAST EDGE KEEP-OUT
+# The 256 read data inputs enter on M4 and M6 within the band's height. With their
+# input buffers and hold delay cells placed against the edge, the wires that drop from
+# the pins to those cells left the detailed router a knot it did not finish. From here
+# on no cell stands within the keep-out, so the pins' wires run west on their own
+# layers before they drop. At 8 um the cells that it displaced piled up at its west
+# side, where the global route overflowed across the read data's wires; 4 um clears
+# the pins' first cells from the edge without that. The rows' end caps stay outside.
+set east_keepout 4.0
+set core [$block getCoreArea]
+set band_top [lindex [[$block findInst u_lane_0] getLocation] 1]
+set end_cap [[ord::get_db] findMaster $tap_cell]
+odb::dbBlockage_create $block [expr {[$core xMax] - round($east_keepout * $units)}] [$core yMin] \
+  [expr {[$core xMax] - [$end_cap getWidth]}] $band_top
 
 # LANE REGISTER ARRIVAL
 # The lane's mean register arrival behind its clock pin, from the lane's own report
@@ -396,6 +411,10 @@ puts $handle "$copies clock gate copies, $delays delay buffers"
 close $handle
 report_register_arrivals $out/reports/cts_tree.arrivals.txt
 report_stage_timing cts_tree
+
+# SCAN CHAINS BY CLOCK LEAF
+restitch_by_clock_branch $out/reports/cts.scan.txt
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # Setup at SS, then hold at both corners with a margin for flat timing. The band's

@@ -28,7 +28,9 @@ stitch_top_scan $out/reports/scan_chains.txt
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 free_test_controls
-repair_design
+# Long band wires get a buffer at least every 150 um: the routed top's slew misses were
+# single loads 140 to 190 um from a small driver
+repair_design -max_wire_length 150
 hold_test_controls
 
 # DETAILED PLACEMENT

@@ -142,8 +142,9 @@ foreach inst [$block getInsts] {
 # run the east half's buffer was driven 27.6 ps after the west half's, and lanes 4 to
 # 7's clock pins stood 35 ps after lanes 0 to 3's. Every cell between the clock port
 # and the lanes' clock pins is tried in its faster flavours, and the swap that brings
-# the eight pins closest together at SS is kept, until the pins lie within 20 ps (the
-# flat skew's 100 ps less the lane's own 74 ps, with margin) or no swap helps by
+# the eight pins closest together at SS is kept, until the pins lie within 12 ps (the
+# lane's own 74 ps of skew plus 12 ps keeps the flat skew under 90 ps, which leaves
+# 10 ps of the 100 ps limit for a later ECO in the lane) or no swap helps by
 # 0.5 ps. Only the late side is moved, and no further than needed: slowing the early
 # side as well, to a 5.2 ps spread, took a scan input's hold at SS from +16.3 to
 # -3.2 ps, and one slower spine buffer alone to -2.2 ps.
@@ -183,7 +184,7 @@ foreach pin [get_pins u_lane_*/clk] {
 puts [format "spine balance: %d cells, lane pins %s ps" [llength $clock_cells] \
   [join [lmap arrival [lane_pin_arrivals] {format %.1f $arrival}]]]
 set spread [lane_pin_spread]
-set spread_target 20.0
+set spread_target 12.0
 while {$spread > $spread_target} {
   set best_spread [expr {$spread - 0.5}]
   set best {}

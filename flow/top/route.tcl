@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/names.tcl
 
 open_top_stage groute {ss ff}
 set_flow_rc
@@ -21,7 +22,9 @@ save_stage route
 
 # REPORTS
 # Each corner gets the SPEF by name, and the SDC picks its reference register when
-# read, so the parasitics come first
+# read, so the parasitics come first. Net names are separated from cell names first,
+# or the SPEF reader drops the clock spine's parasitics.
+separate_net_names [ord::get_db_block]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/route.spef
 foreach corner {ss ff} {

@@ -109,3 +109,133 @@ proc stitch_top_scan {report} {
   close $handle
   puts "stitched [expr {$total + [llength $closing]}] core flops into $chains chains and [llength $order] fabric flops into one"
 }
+
+# CHAINS BY CLOCK BRANCH
+# Once the tree is built, the band part of each core chain is stitched again so that
+# flops on one leaf net of the tree follow each other, in the order in which the chain
+# met them. A shift path between two leaves of different gates or taps carries the 5%
+# OCV of every buffer below their common point, 20 to 40 ps at FF, and took a delay
+# cell on nearly every link; between flops on one leaf it needs none. The part's first
+# and last flops stay, so the wires from the scan_in port and to the lane's pin, and
+# their buffers, are kept.
+
+# The band flops that feed a lane's scan input, in chain order, and the buffers on
+# the links between them
+proc chain_band_flops {lane_pin} {
+  set flops {}
+  set buffers {}
+  set pending {}
+  set net [$lane_pin getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && ![string match input* [$inst getName]]} {
+      lappend pending $inst
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {![string match SDF* $master]} {
+      break
+    }
+    if {[llength $flops]} {
+      lappend buffers {*}$pending
+    }
+    set pending {}
+    set flops [linsert $flops 0 $inst]
+    set net [[$inst findITerm SI] getNet]
+  }
+  return [list $flops $buffers]
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+proc restitch_by_clock_branch {report} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  set lane_pins {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set lane [$block findInst u_lane_[expr {2 * ($chain / 4)}]]
+    lappend lane_pins [$lane findITerm "scan_in\[[expr {$chain % 4}]\]"]
+  }
+
+  # A buffer on a link that feeds only scan inputs goes first, its loads joined to its
+  # input, since the new links would leave it without loads. One that also has
+  # functional loads stays, and the new links pass it by. An empty list would strip
+  # every buffer, the clock tree too.
+  set link_buffers {}
+  foreach lane_pin $lane_pins {
+    lappend link_buffers {*}[lindex [chain_band_flops $lane_pin] 1]
+  }
+  set scan_only {}
+  foreach inst [lsort -unique $link_buffers] {
+    set functional 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        incr functional
+      }
+    }
+    if {!$functional} {
+      lappend scan_only [$inst getName]
+    }
+  }
+  if {[llength $scan_only]} {
+    remove_buffers {*}$scan_only
+  }
+  puts $handle "[llength [lsort -unique $link_buffers]] buffers on links, [llength $scan_only] of them on scan inputs only and removed"
+
+  set total_before 0
+  set total_after 0
+  set chain 0
+  foreach lane_pin $lane_pins {
+    set flops [lindex [chain_band_flops $lane_pin] 0]
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set groups [dict create]
+    foreach inst [lrange $flops 1 end-1] {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order [list $first]
+    foreach group [dict values $groups] {
+      lappend order {*}$group
+    }
+    lappend order $last
+
+    foreach inst [lrange $order 1 end] {
+      [$inst findITerm SI] disconnect
+    }
+    set previous $first
+    foreach inst [lrange $order 1 end] {
+      [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+      set previous $inst
+    }
+
+    set before [leaf_changes $flops]
+    set after [leaf_changes $order]
+    incr total_before $before
+    incr total_after $after
+    puts $handle "chain $chain [llength $order] flops on [dict size $groups] leaves, leaf changes $before -> $after"
+    incr chain
+  }
+  close $handle
+  puts "band chains stitched by clock leaf: leaf changes between neighbours $total_before -> $total_after"
+}

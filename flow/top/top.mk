@@ -69,7 +69,7 @@ top-groute: top-cts
 	  $(TOP_LANE_VIEWS) $(TOP_OUT)/cts.odb -- $(OPENROAD) flow/top/groute.tcl
 
 top-route: top-groute
-	ROUTE_ARGS="$(if $(ROUTE_ITERATIONS),-droute_end_iter $(ROUTE_ITERATIONS))" $(ROUTE_RUN) route $(TOP_OUT)/route.odb -- flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC) \
+	ROUTE_ARGS="$(if $(ROUTE_ITERATIONS),-droute_end_iter $(ROUTE_ITERATIONS))" $(ROUTE_RUN) route $(TOP_OUT)/route.odb -- flow/top/route.tcl flow/top/names.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  $(TOP_LANE_VIEWS) $(TOP_OUT)/groute.odb -- $(ROUTE_OPENROAD) flow/top/route.tcl
 
 top-repair: top-route
@@ -86,3 +86,4 @@ top-final: top-$(FINAL_FROM)
 	cp $(TOP_OUT)/routed.png runs/rfc_top_routed.png
 
 top-ci: top-place
+-include flow/top/eco.mk
