@@ -3,10 +3,16 @@ Trimline-RFC integration
 
 Trimline-RFC sits between deblocking, motion compensation and the memory fabric
 of one decode cluster, and the chip carries two engines, one for each cluster.
-Each engine is one hard block, ``rfc_top``, 535.5 x 191.4 um in ASAP7. It
-holds eight hardened lanes in a row over a band of shared logic and closes at
-1.0 GHz at SS (0.63 V, 100 C). Ports, registers and behaviour are specified in
-Trimline-RFC interface, and the floorplan and clocking in Trimline-RFC plan.
+Each engine is one hard block, ``rfc_top``, 535.410 x 191.430 um in ASAP7. It
+holds eight hardened lanes (``rfc_lane``, 58.050 x 145.260 um, all in R0) in a
+row over a band of shared logic and is built for 1.0 GHz at SS (0.63 V,
+100 C). Ports, registers and behaviour are specified in Trimline-RFC interface,
+and the floorplan and clocking in Trimline-RFC plan.
+
+The engine is not signed off. The views in this note come from the routed
+databases behind the targets table of the project summary (section "Targets and
+results"), the top of commit c492084 on the lane of commit de7b2e5. The items
+still open are listed at the end.
 
 Ports
 -----
@@ -27,89 +33,174 @@ register port        ``ahb_``  west    ``hclk``  1.0 ns       1.0 ns
   band of shared logic at the south of the block.
 - ``ahb_``, ``hclk``, ``hresetn``, ``scan_in[16:0]``, ``scan_out[16:0]``,
   ``scan_en`` and ``test_mode`` are on the west edge.
-- The delays are the budgets for the neighbours' side, counted from the mean
-  clock arrival at our port registers.
-
-Memory fabric
--------------
+- The delays are the neighbours' share of the period. The SDC counts them from
+  the clock arrival at one band register, the one nearest the mean arrival of
+  all band registers at each corner (see "Clocks").
+- ``rst_n`` has the same 400 ps, counted from the clock edge at the pin, and is
+  bounded by a 1 ns maximum delay with no hold check.
 
 The engine is an AXI4 master with 256-bit data, 40-bit addresses and one ID in
 each direction. ID, size, burst, cache, protection, lock, QoS and strobe
-signals are not ports. The fabric ties them to ID 0, size 5 (32 bytes), INCR,
-all strobes set and its own defaults.
-
-- Write bursts have 1 to 16 beats and start on 512-byte boundaries, so none
-  crosses 4 KB. Up to eight are outstanding.
-- Reads are 8-beat bursts on 256-byte boundaries, one at a time.
-- ``axi_bready`` and ``axi_rready`` are high whenever the core is out of reset.
-- SLVERR and DECERR are counted in ``ERRORS``, once for each write response
-  and once for each read beat, and flagged in ``STATUS``. Nothing is retried.
-- An R beat that arrives with no read outstanding is ignored, apart from its
-  error count.
-- ``rst_n`` is the port's ARESETn. The fabric must reset its side of the port
-  with it, and since AXI requires ARESETn to be released synchronously to the
-  clock, ``rst_n`` must rise synchronously to ``clk``. The engine itself
-  synchronizes the release.
+signals are not ports, so the fabric ties them to ID 0, size 5 (32 bytes), INCR,
+all strobes set and its own defaults. Writes are bursts of 1 to 16 beats with
+up to eight awaiting their responses, and reads are single 8-beat bursts, one at
+a time. ``axi_bready`` and ``axi_rready`` are high whenever the core is out of
+reset. Burst addresses, error counting and stray R beats are specified in
+Trimline-RFC interface, sections "Memory fabric" and "Frame addressing".
 
 Clocks
 ------
 
-======  ==========  ==========  ===============================
+======  ==========  ==========  ================================================
 mode    ``clk``     ``hclk``    held
-======  ==========  ==========  ===============================
+======  ==========  ==========  ================================================
 func    1.0 ns      2.0 ns      ``scan_en`` 0, ``test_mode`` 0
-shift   10 ns       10 ns       ``scan_en`` 1, ``test_mode`` 1
-======  ==========  ==========  ===============================
+shift   10 ns       10 ns       ``scan_en`` 1, ``test_mode`` 1, ``rst_n`` 1
+======  ==========  ==========  ================================================
 
-- ``clk`` enters on the south edge at the centre of the block. Insertion is at
-  most 595 ps from that pin to any flop or SRAM, and skew stays within 100 ps.
-- Deblocking and motion compensation register the same buses. They must balance
-  their clocks to the mean arrival at our port registers, which is given with
-  the hand-off views.
-- ``hclk`` is asynchronous to ``clk`` and enters on the west edge.
-- Both clocks must run during their resets.
+``clk`` enters on the south edge at the centre of the block and ``hclk`` on the
+west edge. The two are asynchronous, and both must run during their resets.
+From the edge at the pin the chip's tree sees 4.78 fF on ``clk`` and 5.94 fF on
+``hclk`` at SS (5.24 fF and 6.17 fF at FF), as the Liberty views give them.
 
-Traffic and software
---------------------
+The hand-off's ``rfc_top_arrivals.txt`` gives the arrival at the band's
+registers from an ideal edge at the pins, measured on the final database with
+its SPEF in the OpenROAD runs that write the Liberty views:
 
-- A tile-buffer hit returns its pixels at most 10 cycles after the request is
-  accepted, with no contention. Motion compensation schedules on that bound. A
-  miss holds ``mc_req_ready`` low until its fill is done.
-- ``mc_pix_valid`` has no ready. Motion compensation takes every beat, in
-  request order.
-- ``dbk_frame_end`` must come with ``dbk_row_end``, and a row has at most
-  2**20 - 1 beats.
-- The configuration (``BASE_LO``, ``BASE_HI``, ``ROW_PITCH``, ``LANE_CFG``) must
-  be written with ``CTRL.ENABLE`` set before traffic. Until the core holds a
-  copy with ENABLE, ``dbk_ready`` and ``mc_req_ready`` stay low. Clearing
-  ENABLE stops new traffic, and what was already accepted is finished.
-- After ``rst_n`` the engine asks for its copy by itself and waits for it, so
-  the registers need not be written again. After ``hresetn`` the registers are
-  back at their reset values, ENABLE is 0, and software must configure the
-  engine again.
-- A row may be read through the tile buffer only after ``ROWS_DONE`` shows it
-  done, because AXI does not order a read after a write.
-- After a frame buffer is rewritten, software must invalidate the tiles before
-  reading it again. It inverts ``CTRL.INV_TOGGLE`` and waits until
-  ``STATUS.INV_DONE`` equals it.
+======  ======  =========  =========  ========  =========
+clock   corner  registers  earliest   mean      latest
+======  ======  =========  =========  ========  =========
+clk     SS      9,807      398.9 ps   428.9 ps  455.4 ps
+clk     TT      9,807      306.5 ps   331.8 ps  354.8 ps
+clk     FF      9,807      253.4 ps   276.8 ps  298.5 ps
+hclk    SS      248        91.8 ps    95.8 ps   99.2 ps
+hclk    TT      248        69.5 ps    72.7 ps   75.4 ps
+hclk    FF      248        56.7 ps    59.6 ps   62.2 ps
+======  ======  =========  =========  ========  =========
 
-Resets
-------
+Deblocking and motion compensation register the same buses, and their budgets
+count from the mean. Their capture and launch registers must therefore be
+clocked at the mean arrival, 428.9 ps after the edge at our ``clk`` pin at SS
+and 276.8 ps at FF, on top of whatever the chip's tree adds ahead of the pin.
+An offset from the mean comes straight off the 400 ps and 450 ps budgets.
 
-============  ============  ============  ==================================
-reset         minimum       assertion     release
-============  ============  ============  ==================================
-``rst_n``     16 ``clk``    asynchronous  synchronous to ``clk``, for the
-                                          fabric's ARESETn
-``hresetn``   4 ``hclk``    asynchronous  synchronous to ``hclk``, as
-                                          AHB-Lite requires
-============  ============  ============  ==================================
+The limits are 595 ps from the pin to any flop or SRAM and 100 ps of skew across
+both levels. The targets table gives these figures for the engine, from the
+top's sign-off and the project's own checks on the same layout (run record "Top
+to GDS", section "Crowded corners spread, repaired by flavour swaps"):
 
-The two resets may come alone or together, in any order and overlap. What
-each one clears is given in Trimline-RFC interface, section "Resets". No core
-port takes or offers a transfer from the instant ``rst_n`` asserts.
-``ahb_hreadyout`` is high during ``hresetn``, and the first AHB-Lite transfer
-after it is taken.
+==========================================  ============================  ============
+item                                        figure                        source
+==========================================  ============================  ============
+insertion to the band's registers           444.8 ps at SS                sign-off
+skew among the top's own registers          56.4 ps                       sign-off
+skew among the port registers               29.3 ps                       sign-off
+insertion to every flop and SRAM, flat      447.8 to 547.5 ps at SS       clock check
+skew across both levels, flat               99.7 ps at SS, 66.8 ps at FF  clock check
+==========================================  ============================  ============
+
+Sign-off drives ``clk`` through the SDC's ``BUFx4_ASAP7_75t_R``, so its
+insertion includes that cell. The flat figures are from
+``scripts/clock_tree_check.tcl`` on both netlists with their SPEF.
+
+Lanes
+-----
+
+The lane is hardened once and placed eight times. Its ports are registered on
+the lane side and its budgets split the period 55% outside and 45% inside,
+counted from the mean clock arrival at the lane's registers. The derivation is
+in Trimline-RFC plan, section "Port budgets".
+
+=============================================  =====  ===========  ===========  ==========
+lane ports                                     dir    outside max  outside min  shift max
+=============================================  =====  ===========  ===========  ==========
+``cmp_``, ``stg_rd_``, ``tb_``, ``cfg_word``,  in     550 ps       10 ps        5,500 ps
+``rst_n``, test inputs
+``stg_data``, ``px_data``, ``scan_out``        out    550 ps       -65 ps       5,500 ps
+=============================================  =====  ===========  ===========  ==========
+
+The lane's SDC drives its inputs with a ``BUFx4_ASAP7_75t_R`` and loads each
+output with 10 fF. ``scripts/lane_budgets.tcl`` found the budgets held in all
+eight placed contexts at SS and FF on the routed top.
+
+The lane's ``rfc_lane_arrivals.txt`` comes from its final stage. It counts from
+an edge at the SDC's driving cell, whose delay the top's own buffer takes over in
+context (15.6 ps at SS and 8.0 ps at FF to the cells behind the pin):
+
+======  =========  =========  ========  =========
+corner  registers  earliest   mean      latest
+======  =========  =========  ========  =========
+SS      2,830      227.3 ps   243.1 ps  266.4 ps
+TT      2,830      164.8 ps   177.4 ps  194.6 ps
+FF      2,830      130.3 ps   141.2 ps  156.2 ps
+======  =========  =========  ========  =========
+
+With the four SRAM clock pins the lane's insertion spans 234.7 to 308.3 ps at
+SS against its 350 ps limit (targets table), a spread of 73.6 ps (run record
+"Lane SRAM clocks and hold budgets"). The lane's clock pin loads the top's tree
+with 7.30 fF at SS. The top balances its band registers to the lanes' mean, and
+the lanes' clock pins lie within 20 ps of each other after the spine balance of
+the post-route repair.
+
+Power
+-----
+
+- The engine's supply pins are its M9 straps. Each bump site is one 1.6 x 16 um
+  pin on the strap under its pad, 44 for VDD and 40 for VSS. The bumps of each
+  rail lie on their own 50 um pitch, with VSS 25 um from VDD, in an array
+  centred on the die (Trimline-RFC plan, section "Power"). The chip's bumps must
+  land on these sites, since the drop below was computed with them as sources.
+- The lanes' supply pins are their M6 straps, and the top joins them from its
+  M7 straps.
+- Signals route on M2 to M7. M8 and M9 over the engine carry its power mesh and
+  are not free for chip routing.
+
+The static drop limit of 3% per rail is shared between the levels, whose drops
+add. The chip's supply must hold the bumps at the rail.
+
+=======  =====  ==================================  =====================================
+level    share  measured                            source
+=======  =====  ==================================  =====================================
+top      2.5%   1.65% VDD, 1.46% VSS at the 336     top sign-off (targets table)
+                bump points
+lane     0.5%   0.496%, worst rail                  run record "Lane SRAM clocks and
+                                                    hold budgets"
+=======  =====  ==================================  =====================================
+
+Both drops are estimates, because the SRAMs' power (2.0 mW per 256x64 and
+1.2 mW per 128x64, 51.2 mW for the 32) rests on their typical-only views, and
+the top's drop takes the lanes' power from their views. On the workload the top's
+sign-off reads 220.8 mW at TT, 202.9 mW of it in the lanes' views, which is an
+estimate too.
+
+Resets, configuration and software
+----------------------------------
+
+- ``rst_n`` asserts asynchronously and must rise synchronously to ``clk``,
+  because it is also the memory port's ARESETn and the fabric resets its side
+  with it. ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite
+  requires. The resets may come alone or together, in any order. Their
+  minimum lengths and what each one clears are in Trimline-RFC interface,
+  section "Resets".
+- No core port takes or offers a transfer from the instant ``rst_n`` asserts,
+  and ``ahb_hreadyout`` stays high through ``hresetn``.
+- Software writes the configuration with ``CTRL.ENABLE`` set before traffic.
+  After ``rst_n`` the engine fetches its copy by itself. After ``hresetn`` the
+  registers are back at their reset values and software must configure the
+  engine again (section "Configuration crossing").
+- A row may be read through the tile buffer only once ``ROWS_DONE`` shows it
+  done, because AXI does not order a read after a write (section "Frame
+  addressing").
+- After a frame buffer is rewritten, software inverts ``CTRL.INV_TOGGLE`` and
+  waits until ``STATUS.INV_DONE`` equals it before reading the buffer again
+  (section "Tile directory").
+- ``LANE_CFG[31]`` selects the reconstruction point (section "Reconstruction
+  point"). It comes with the ECO. The lanes of the closed database, whose views
+  this note hands over, leave ``cfg_word[31]`` unread, so the bit acts only in
+  the ECO's views.
+
+The outcome of every case where requests meet is in section "Where requests
+meet".
 
 Test
 ----
@@ -117,40 +208,113 @@ Test
 The engine has full scan with 17 chains. Chains 0 to 15 are on ``clk``, each
 through one chain of two neighbouring lanes and a share of the band's flops.
 Chain 16 is the ``hclk`` domain. In shift both clocks run at 100 MHz with
-``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses the core reset
-synchronizer, so ``rst_n`` acts directly in test. Each ``clk`` chain holds
-611 or 612 band flops and one chain of each of its two lanes, 707 or 708 flops
-each, and chains 4 to 15 end on one more band flop. Chain 16 has 248 flops.
-
-Power and layers
-----------------
-
-- Signals route on M2 to M7. M8 and M9 over the engine carry its power mesh and
-  are not free for chip routing.
-- Supply comes from bumps over the engine, each rail on its own 50 um pitch,
-  with VSS 25 um from VDD.
-- The static drop limit of 3% per rail is shared as 2.5% for the top grid and
-  0.5% inside the lanes. The chip's supply must hold the bumps at the rail.
-- The 32 SRAMs count 51.2 mW (2.0 mW per 256x64 and 1.2 mW per 128x64). Cell
-  power comes from the workload's activity and is given with the sign-off
-  results.
+``scan_en`` and ``test_mode`` at 1, and the scan ports take 3.0 ns each way.
+``test_mode`` bypasses the core reset synchronizers, so ``rst_n`` acts directly
+in test. The chains hold 2,025 to 2,029 flops (0 to 15) and 248 flops (16), and
+``scripts/scan_shift.sh`` shifted through all of them on the final netlists.
 
 Hand-off views
 --------------
 
-The views below are planned. So far the lane flow's last stage writes the
-lane's GDS, netlist, abstract and Liberty views. The top's views and the
-hand-off target that gathers them under ``build/handoff/`` are still to come,
-and will fix the file names below.
+``make handoff`` gathers the views of each level under ``build/handoff/``, one
+folder for each database folder in ``HANDOFF_DATABASES`` (by default
+``build/rfc_lane`` and ``build/rfc_top``). The ECO's databases join by adding
+``build/eco/rfc_lane`` and ``build/eco/rfc_top`` to that list, and they land in
+``build/handoff/eco/``. Every step is a stamped stage, so a rerun on unchanged
+inputs does nothing, and a missing input stops the target. From empty, the
+target took 1 min 50 s on two threads, nearly all of it in the top's timing
+models.
 
-=========  ===========================================  ==================================
-view       files                                        contents
-=========  ===========================================  ==================================
-GDS        ``rfc_top.gds``, ``rfc_lane.gds``            layout, lanes included in the top
-LEF        ``rfc_top.lef``, ``rfc_lane.lef``            abstracts with outline, pins and
-                                                        obstructions
-Liberty    ``rfc_top_ss.lib``, ``rfc_top_ff.lib``       port timing at SS and FF
-netlist    ``rfc_top.v``                                gate-level Verilog with the lanes
-SPEF       ``rfc_top.spef``, ``rfc_lane.spef``          extracted parasitics
-SDC        ``rfc_top_func.sdc``, ``rfc_top_shift.sdc``  constraints by mode
-=========  ===========================================  ==================================
+=========  ===================================  =========================================
+view       files                                made by
+=========  ===================================  =========================================
+GDS        ``rfc_top.gds``, ``rfc_lane.gds``    ``make top-final`` and ``make lane-final``,
+                                                the top's includes the lanes
+LEF        ``rfc_top.lef``, ``rfc_lane.lef``    ``write_abstract_lef``, top in
+                                                ``flow/top/abstract.tcl``, lane in its
+                                                final stage
+Liberty    ``rfc_top_{ss,ff,tt}.lib``,          ``write_timing_model``, one corner a
+           ``rfc_lane_{ss,ff,tt}.lib``          run, from the func SDC without its
+                                                driving cell
+netlist    ``rfc_top.v``, ``rfc_lane.v``        the final stages, the top's with the
+                                                lanes as ``rfc_lane`` instances
+SPEF       ``rfc_top.spef``, ``rfc_lane.spef``  ``extract_parasitics`` in the final stages
+SDC        ``rfc_top_{func,shift}.sdc``,        ``constraints/``, as they are
+           ``rfc_lane_{func,shift}.sdc``
+arrivals   ``rfc_top_arrivals.txt``,            the top's Liberty runs, the lane's
+           ``rfc_lane_arrivals.txt``            final stage
+=========  ===================================  =========================================
+
+Each folder's ``manifest.txt`` lists the views with their sizes and sha256, and
+notes on how they were made. The kit has one extraction rules file
+(``rcx_patterns.rules``), so one SPEF serves SS, FF and TT. The SDCs source
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. Without that file, the budgets
+can be set against the mean from the arrivals file instead.
+
+We read every view back once on this hand-off:
+
+- LEF, read into OpenROAD after the kit's LEFs. Both are blocks. The lane has
+  300 signal pins and its supplies on M6, the top 1,809 signal pins and its
+  supplies on M9.
+- Netlist, linked in OpenSTA alone (lane), with the lane's Liberty (top) and
+  flat with the lane's netlist (460,660 leaf instances). No cell lacks a view
+  but the fill, decap and tap cells (24,673 in the lane, 80,213 in the top).
+- SPEF, read on each netlist. Every driver is annotated but the tree's dummy
+  loads and the unused input ports.
+- SDC, read in both modes at SS and FF with the SPEF. Timing is positive in
+  every case. In the functional mode the top reads +7.3 ps of setup and +5.9 ps
+  of hold at SS and +8.7 ps of hold at FF, and the lane +138.8 ps, +32.7 ps and
+  +10.3 ps.
+- Liberty, read into OpenSTA in a wrapper that instances the block. Every timed
+  input has setup and hold arcs and every timed output a clock arc. Outputs
+  were compared with the netlist (see below).
+- GDS, opened in KLayout. Each has one top cell, and the top's holds eight
+  ``rfc_lane`` instances. The SRAMs are empty cells.
+
+The top's SS figures in OpenSTA sit 2 to 3 ps under the sign-off's (+9.4 ps and
++8.4 ps). These reads show that the views open and agree with each other, and
+they are not a sign-off.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+- The Liberty views model the functional mode only. ``scan_en`` and
+  ``test_mode`` carry no arcs, nor do the outputs held constant (such as
+  ``axi_araddr[7:0]``) and the inputs the engine ignores. Shift timing needs the
+  netlist, SPEF and shift SDC.
+- Each arc has one value for early and late. Read in OpenSTA, an output's
+  earliest arrival equals its latest, where the netlist with its SPEF reads it
+  31 to 293 ps earlier at SS on 13 outputs of the top, and 60 to 67 ps earlier
+  on 6 outputs of the lane. Hold at
+  the neighbours' registers must therefore be timed on the netlists.
+- On the same outputs of the top, the Liberty's latest arrival lies between 24.3 ps
+  earlier and 3.4 ps later than the netlist's at SS (16.3 ps earlier to 0.6 ps
+  later at FF). The lane's lies 3.6 to 12.4 ps later at SS. Setup at the
+  neighbours' registers should also be timed on the netlists, or with that
+  margin. The inputs' arcs were not compared.
+- The SRAMs (``fakeram_256x64``, ``fakeram7_128x64``) have abstract views only,
+  so the GDS holds them as empty cells and DRC and LVS treat them as black boxes.
+
+Open items
+----------
+
+Each stands in ``signoff/pending`` with its figure, unless noted.
+
+- Lane sign-off is OPEN on the mutant bar, 25 of 30 caught against 26 needed.
+  Four of the survivors change no port value in any run (run record "Mutant
+  survivors"). The top's ``levels`` check stays open with it.
+- Top routing: 66 rule markers and 47 shorts after eleven capped passes of the
+  detailed route, most at the south-east corner where the AXI read data nets
+  drop from their edge pins.
+- Top DRC: 2 markers (M4.S.1) in the same corner, among the 216 sampled
+  windows.
+- Top LVS: 4 shorts, the detailed route's unresolved ones at that corner and
+  beside lane 7's pins.
+- Top slew: 8 pins over the 0.32 ns limit at SS, up to 0.41 ns, 2 at TT and 1
+  at FF.
+- Flat hold: -0.3 ps at SS on one endpoint, ``scan_in[4]`` into a scan input of
+  the tile manager. The top alone reads +8.4 ps.
+- ``make signoff`` has not been run end to end from a clean checkout (not in
+  the pending list).
+- The ECO's databases and views are not built yet (not in the pending list).
+- The limits of the views above (not in the pending list).
