@@ -86,7 +86,7 @@ lane-ci: lane-place lane-check
 # OTHER LEVELS AND CHECKS
 -include flow/top/top.mk
 -include scripts/checks.mk
-include eco/eco.mk
+-include eco/eco.mk
 -include scripts/handoff.mk
 -include eco/layout.mk
 
