@@ -1,31 +1,84 @@
 Mutant survivors
 ================
 
-``signoff run --only lock,design,bench,mutants`` at both levels, on the RTL of
-commit fe5d53f with the bench of this record's commit. All twelve bench runs
-pass at both levels, in 4.9 s (lane) and 4.7 s (top).
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 2`` at both
+levels, on the frozen RTL (commit 4ecd613) with the bench of this record's
+commit. All twelve bench runs pass at both levels, in 4.8 s (lane) and 4.3 s
+(top) of simulation. Both ``tiles`` runs now end with the write-response hazard
+case (below). The draw of mutants is the same as before, and so are the
+sign-off bench's figures.
 
-=======  ============  ================  ===============================
-level    all mutants   control mutants   verdict
-=======  ============  ================  ===============================
-lane     25 of 30      14 of 20          all: 85% needed, open
-top      27 of 30      15 of 20          pass
-=======  ============  ================  ===============================
+=======  ==================  ============  ================  ======================================
+level    bench               all mutants   control mutants   verdict
+=======  ==================  ============  ================  ======================================
+lane     sign-off            25 of 30      14 of 20          all: 85% needed, open
+lane     activity build      27 of 30      19 of 20          mutants pass, design fails
+top      sign-off            27 of 30      15 of 20          pass
+top      activity build      29 of 30      17 of 20          mutants pass, design fails
+=======  ==================  ============  ================  ======================================
 
-The first lane run left survivors in the tile buffer's bank enables and the
-pattern search, so the bench gained three stimuli:
+Activity check
+--------------
 
-* pattern-rich blocks, built plane by plane with the pattern plane a table entry
-  at 0 to 4 flipped bits (ties included) and some samples clipped, in every run;
-* a sweep in the ``config`` run that enables one start plane at a time and gives
-  every lane all 256 pattern-plane values;
-* in the ``tiles`` runs, tiles 32 apart (the same rows in both banks) filled in
-  alternating order and each read again after the other was filled.
+Two lane survivors change behaviour that the specification can define: a
+clock-gate enable held open (5) and bank 0's tile buffer SRAM enabled on idle
+and hold commands (9). Neither reaches a port. The plan now gives each lane
+SRAM's enables and each gated group's clock edges as a function of the traffic
+(section "SRAM access and clock gating"), and the testbench checks that rule
+when it is built with ``RFC_ACTIVITY``. Monitors bound to the kit's clock-gate
+cell and to both SRAM macros count from the seventh ``clk`` edge after the last
+core reset, and the end of each run compares every lane's 16 gates and 4 SRAMs
+with the counts that the beats, requests and fills at the top's ports call for.
 
-A tile buffer whose bank-1 writes also write bank 0 fails both ``tiles`` runs,
-and a pattern search that drops one entry's distance-1 flag fails ``config`` and
-``workload``. The draw of survivors did not change, because none of them
-reaches a port:
+The sign-off bench cannot carry the check, because the command's design check
+rejects a bench that binds inside the design:
+
+::
+
+  FAIL  design       13 of 14 items passed, 14 s
+          fail bench/inside: 3 places where the bench reaches inside the design:
+          tb/rfc_gate_monitor.sv:23 bind ICGx1_ASAP7_75t_R, tb/rfc_sram_monitor.sv:24
+          bind fakeram_256x64, tb/rfc_sram_monitor.sv:25 bind fakeram7_128x64
+
+We ran the activity build through copies of both configurations kept under
+build/, with the bench's ``defines`` set to ``RFC_ACTIVITY`` and the four
+activity files added to its list. It catches lane 5 and 9 and the lane's
+control mutants 94, 95, 97, 102 and 109 in the ``rows`` run, and at the top
+mutants 2, 16, 100 and 107 (the top draws lane mutants too). Each of them adds
+gate edges or SRAM enables, or moves tile reads to the other bank. The
+survivors that remain are the pattern-search flags (lane 13, 16 and 32, top
+30), lane 106 and top 92, 93 and 101.
+
+The check runs on the RTL and on the mutated RTL, not on the netlists. Apart
+from the rule above, the command's gate-level simulation flattens the kit's
+clock-gate cells into their logic, so no monitor can attach to them there. The
+project's bench script builds it:
+
+::
+
+  scripts/run_bench.sh -D RFC_ACTIVITY -f tb/rfc_activity_files.txt "+test=workload +seed=1" ...
+
+All twelve runs pass in that build, as do ``+test=hazard +seed=13`` and, with
+``-D RFC_CANDIDATES=4``, both ``c4`` runs and a ``tiles`` run. The lane stays
+at 25 of 30 in sign-off.
+
+Write-response hazard
+---------------------
+
+The fabric model can now hold a finished write burst, both its landing in
+memory and its response, for a set time and for as long as a read burst is
+outstanding. The hazard case writes one 64-beat row under a 400-cycle hold and
+requests tile 0 of the row once its first burst has reached the fabric. That
+fetch returns the old contents in all 8 groups, which the interface note
+allows, and the bench prints it as a note. After ``ROWS_DONE`` shows the row
+and an invalidation, all 8 tiles of the row return the data written. With a
+fabric that answers the write before it lands, which is how an engine that
+counted ``ROWS_DONE`` early would look, the same case fails in all 64 groups.
+
+Survivors
+---------
+
+The survivors of the sign-off bench, and why no port sees them:
 
 ==========  ==================================================  =============================================
 mutant      change                                               why no port sees it
@@ -48,8 +101,8 @@ lane 97     fill register loaded by every command                the top never p
 lane 102    first-word gate held open                            data register, reloaded before use
 lane 106,   reset lost on ``block_valid``, ``access_valid``      reload from an input already low in reset,
 top 92                                                           within the 16-cycle minimum
-lane 109,   decode valid out of reset at 1                       ``px_data`` changes only while
-top 2                                                            ``mc_pix_valid`` is low, where the
+lane 109,   decode valid out of reset at 1, rebuild valid        ``px_data`` changes only while
+top 2       held at 1                                            ``mc_pix_valid`` is low, where the
                                                                  specification does not define it
 top 93      drain reads in the other cycle parity                row writes wait one cycle, within the staging
                                                                  latency; W beat timing is free

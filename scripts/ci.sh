@@ -31,10 +31,15 @@ wait
 # SEPARATE BENCH RUNS
 step four-candidates scripts/run_bench.sh -D RFC_CANDIDATES=4 "+test=c4 +seed=1" "+test=c4 +seed=2"
 step four-state scripts/xcheck.sh
+# SRAM enables and gated clock edges against the accesses the ports call for, counted
+# by monitors bound to the macros and the clock gate cell. The sign-off bench may not
+# reach inside the design, so this build of the same runs is the project's own.
+mapfile -t activity_runs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/rfc_lane.json"))["bench"]["plusargs"]))')
+step activity scripts/run_bench.sh -D RFC_ACTIVITY -f tb/rfc_activity_files.txt "${activity_runs[@]}"
 
 passed=0
 failed=0
-for name in lane-function top-function lane-place lane-early top-synth top-early four-candidates four-state; do
+for name in lane-function top-function lane-place lane-early top-synth top-early four-candidates four-state activity; do
     if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
         passed=$((passed + 1))
         echo "CI step $name: PASS"

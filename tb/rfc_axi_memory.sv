@@ -46,6 +46,13 @@ module rfc_axi_memory
   } response_t;
 
   typedef struct {
+    logic [63:0]   due;
+    logic [39:0]   address;
+    int unsigned   beats;
+    logic [4095:0] data;
+  } held_write_t;
+
+  typedef struct {
     logic [63:0]  due;
     logic [255:0] data;
     logic [1:0]   response;
@@ -63,6 +70,7 @@ module rfc_axi_memory
   int unsigned r_delay_max;
   int unsigned b_error_percent;
   int unsigned r_error_percent;
+  int unsigned write_hold_cycles;
 
   // STATE
   logic [255:0] memory [logic [34:0]];
@@ -70,6 +78,7 @@ module rfc_axi_memory
   write_beat_t  write_beats [$];
   response_t    responses [$];
   read_beat_t   read_beats [$];
+  held_write_t  held_writes [$];
   int unsigned  reset_cycles;
 
   // Previous-edge channel state for the stability rules
@@ -93,6 +102,7 @@ module rfc_axi_memory
     r_delay_max = 2;
     b_error_percent = 0;
     r_error_percent = 0;
+    write_hold_cycles = 0;
     error_count = 0;
     reset_cycles = 0;
     axi_awready = 1'b0;
@@ -131,6 +141,11 @@ module rfc_axi_memory
     r_error_percent = r_errors;
   endtask
 
+  // Completed bursts wait this long, and longer while a read is served, before they land and respond
+  task automatic hold_writes(input int unsigned cycles);
+    write_hold_cycles = cycles;
+  endtask
+
   function automatic logic [255:0] read_beat(logic [39:0] address);
     if (memory.exists(address[39:5])) begin
       return memory[address[39:5]];
@@ -151,12 +166,22 @@ module rfc_axi_memory
 
   function automatic logic idle();
     return write_bursts.size() == 0 && write_beats.size() == 0 && responses.size() == 0
-        && read_beats.size() == 0 && !axi_bvalid && !axi_rvalid;
+        && read_beats.size() == 0 && held_writes.size() == 0 && !axi_bvalid && !axi_rvalid;
   endfunction
 
   task automatic report(string message);
     $display("ERROR %0t axi: %s", $realtime, message);
     error_count++;
+  endtask
+
+  task automatic land(input held_write_t write);
+    response_t response;
+    for (int beat = 0; beat < write.beats; beat++) begin
+      memory[write.address[39:5] + 35'(beat)] = write.data[256*beat +: 256];
+    end
+    response.due = cycle + 64'($urandom_range(b_delay_max, b_delay_min));
+    response.response = draw_response(b_error_percent);
+    responses.push_back(response);
   endtask
 
   // The fabric resets its side of the port with ARESETn
@@ -166,6 +191,7 @@ module rfc_axi_memory
       write_beats.delete();
       responses.delete();
       read_beats.delete();
+      held_writes.delete();
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_arready <= 1'b0;
@@ -229,19 +255,30 @@ module rfc_axi_memory
       // Complete bursts in order
       while (write_bursts.size() > 0 && write_beats.size() >= write_bursts[0].beats) begin
         burst_t burst;
-        response_t response;
+        held_write_t write;
         burst = write_bursts.pop_front();
+        write.due = cycle + 64'(write_hold_cycles);
+        write.address = burst.address;
+        write.beats = burst.beats;
+        write.data = '0;
         for (int beat = 0; beat < burst.beats; beat++) begin
           write_beat_t data_beat;
           data_beat = write_beats.pop_front();
           if (data_beat.last !== (beat == burst.beats - 1)) begin
             report($sformatf("WLAST %b on beat %0d of %0d at %010h", data_beat.last, beat, burst.beats, burst.address));
           end
-          memory[burst.address[39:5] + 35'(beat)] = data_beat.data;
+          write.data[256*beat +: 256] = data_beat.data;
         end
-        response.due = cycle + 64'($urandom_range(b_delay_max, b_delay_min));
-        response.response = draw_response(b_error_percent);
-        responses.push_back(response);
+        if (write_hold_cycles == 0) begin
+          land(write);
+        end else begin
+          held_writes.push_back(write);
+        end
+      end
+
+      // Held writes land in order, and never while a read burst is outstanding
+      while (held_writes.size() > 0 && held_writes[0].due <= cycle && read_beats.size() == 0) begin
+        land(held_writes.pop_front());
       end
 
       // WRITE RESPONSE

@@ -92,6 +92,7 @@ module rfc_tb;
   int axi_errors;
   int write_errors;
   int mc_errors;
+  int activity_errors;
   int bench_errors;
 
   // THROUGHPUT WINDOWS
@@ -264,6 +265,27 @@ module rfc_tb;
     .error_count      (write_errors)
   );
 
+  // SRAM enables and gated clocks are seen only through monitors bound inside the design, which the
+  // sign-off bench must not do, so the check is built only with RFC_ACTIVITY
+`ifdef RFC_ACTIVITY
+  rfc_activity_checker #(.CANDIDATES(CANDIDATES)) u_activity (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .dbk_valid    (dbk_valid),
+    .dbk_ready    (dbk_ready),
+    .dbk_row_end  (dbk_row_end),
+    .mc_req_valid (mc_req_valid),
+    .mc_req_ready (mc_req_ready),
+    .mc_req_addr  (mc_req_addr),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .error_count  (activity_errors)
+  );
+`else
+  assign activity_errors = 0;
+`endif
+
   // CLOCK GENERATION
   initial begin
     seed = 1;
@@ -322,7 +344,7 @@ module rfc_tb;
 
   // ERROR COUNT
   function automatic int total_errors();
-    return bench_errors + ahb_errors + axi_errors + write_errors + mc_errors;
+    return bench_errors + ahb_errors + axi_errors + write_errors + mc_errors + activity_errors;
   endfunction
 
   task automatic fail(string message);
@@ -568,6 +590,9 @@ module rfc_tb;
     if (rst_n) begin
       check_counters();
     end
+`ifdef RFC_ACTIVITY
+    u_activity.check();
+`endif
     $display("FIGURE cycles %0d", cycle);
     $display("RESULT test %s seed %0d: %0d beats written, %0d hits, %0d misses, %0d errors",
              test, seed, u_write.beats_written, u_mc.hits, u_mc.misses, total_errors());
@@ -604,6 +629,7 @@ module rfc_tb;
       "gaps": test_gaps();
       "rows": test_rows();
       "tiles": test_tiles();
+      "hazard": test_hazard();
       "errors": test_errors();
       "config": test_config();
       "rst_core": test_rst_core();
@@ -834,6 +860,75 @@ module rfc_tb;
         check_counters();
       end
     end
+    test_hazard();
+  endtask
+
+  // WRITE RESPONSE HAZARD
+  // The fabric holds a row's writes while it serves reads. A fetch made before ROWS_DONE shows the row
+  // may return the old contents, which the interface allows; one made after it must return the new.
+  task automatic test_hazard();
+    logic [39:0] base;
+    int unsigned beats_before;
+    int unsigned rows_before;
+    int unsigned old_groups;
+    int unsigned new_groups;
+    logic [2047:0] early;
+    base = 40'h00_7000_0000;
+    configure(32'h1 | (shadow_ctrl & 32'h100), 32'h0000_00FF, base, 16'd4);
+    wait_ready(2000);
+    u_axi.set_behaviour(100, 100, 100, 100, 1, 4, 2, 6, 0, 0);
+    u_axi.hold_writes(400);
+    beats_before = u_write.beats_written;
+    rows_before = u_write.rows_completed;
+    u_dbk.queue_frame(1, 64);
+
+    // Tile 0 of the row once its first burst has reached the fabric
+    for (int waited = 0; waited < 2000 && u_write.beats_written < beats_before + 16; waited++) begin
+      @(posedge clk);
+    end
+    u_mc.queue_tile(base);
+    for (int waited = 0; waited < 4000 && !u_mc.idle(); waited++) begin
+      @(posedge clk);
+    end
+    if (!u_mc.idle()) begin
+      fail("tile requested before ROWS_DONE not served while the writes were held");
+    end
+    early = u_mc.directory_data[tile_index(base)];
+
+    expect_register(ROWS_DONE, rows_before + 1, "ROWS_DONE after the held row");
+    old_groups = 0;
+    new_groups = 0;
+    for (int group = 0; group < 8; group++) begin
+      logic [39:0] address;
+      address = base + 40'(32 * group);
+      if (u_axi.read_beat(address) === unwritten_beat(address)) begin
+        fail($sformatf("group %010h was written with its old contents, so the test cannot tell them apart", address));
+      end
+      old_groups += (early[256*group +: 256] === unwritten_beat(address));
+      new_groups += (early[256*group +: 256] === u_axi.read_beat(address));
+    end
+
+    // After ROWS_DONE, and an invalidation for the tile fetched early, every tile of the row is new
+    u_ahb.write(CTRL, shadow_ctrl ^ 32'h100);
+    wait_status(32'h100, shadow_ctrl, "INV_DONE after the row");
+    u_mc.mark_invalidation();
+    for (int tile = 0; tile < 8; tile++) begin
+      u_mc.queue_tile(base + 40'(256 * tile));
+    end
+    wait_requests(20000);
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int group = 0; group < 8; group++) begin
+        logic [39:0] address;
+        address = base + 40'(256 * tile + 32 * group);
+        if (u_mc.directory_data[tile_index(address)][256*group +: 256] !== u_axi.read_beat(address)) begin
+          fail($sformatf("group %010h fetched after ROWS_DONE returned data other than the row written", address));
+        end
+      end
+    end
+    $display("NOTE hazard: the tile fetched before ROWS_DONE returned old contents in %0d and new in %0d of 8 groups",
+             old_groups, new_groups);
+    u_axi.hold_writes(0);
+    check_counters();
   endtask
 
   // ERRORS
