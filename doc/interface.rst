@@ -192,8 +192,9 @@ invalidation, 0 after ``rst_n``).
 
 ``LANE_CFG`` fields: [7:0] PLANE_ENABLE, one bit for each start plane; start
 plane 7 is always searched, whatever its bit. [30:8] are stored and sent to the
-lanes but not used. [31] is reserved for a choice of reconstruction point and
-is not used by this design.
+lanes but not used. [31] MIDPOINT picks the decoder's reconstruction point:
+at 0 the truncated planes are filled at the lower end of their interval, at 1
+in its middle (section "Reconstruction point").
 
 The counters in ``ROWS_DONE`` and ``ERRORS`` wrap and are cleared only by
 ``rst_n``.
@@ -245,6 +246,76 @@ invalidation of the already empty directory. Requests accepted before the
 invalidation completes may be served from the old entries. Software must
 invalidate after a frame buffer is rewritten and before it is read again.
 
+Reconstruction point
+--------------------
+
+A word coded with start plane ``p`` carries planes ``p`` to ``p-3`` of each
+sample. For ``p`` of 4 or more the ``w = p - 3`` planes below them are
+truncated, so the word gives only an interval of ``2**w`` samples. Its lower end
+is ``b = top * 2**p + pattern * 2**(p-1) + t * 2**(p-3)``, with ``top`` and
+``pattern`` the sample's bits of the top and pattern planes and ``t`` its
+residual. MIDPOINT sets the decoded sample within the interval. For ``p`` of 3
+or less nothing is truncated, and MIDPOINT has no effect.
+
+======  =====  ==================  ===========  ==============
+``p``   ``w``  interval            MIDPOINT 0   MIDPOINT 1
+======  =====  ==================  ===========  ==============
+0 to 3  0      one sample          as coded     as coded
+4       1      ``b`` to ``b+1``    ``b``        ``b + 1``
+5       2      ``b`` to ``b+3``    ``b``        ``b + 2``
+6       3      ``b`` to ``b+7``    ``b``        ``b + 4``
+7       4      ``b`` to ``b+15``   ``b``        ``b + 8``
+======  =====  ==================  ===========  ==============
+
+In the decoding rule of the plan (section "Block code") the fill is
+``f = 2**(p-1)`` with MIDPOINT set and 0 with it clear. The middle of an even
+number of samples lies between two of them, and the decoder takes the upper
+one, ``b + 2**(w-1)``. The fill sets a bit that is 0 in ``b``, so it never
+carries out of the interval and no sample is clipped at 255. The largest
+decoded sample is 248, from ``b = 240`` at plane 7.
+
+MIDPOINT changes only the decoding. The compressor still judges its candidates
+by the lower end, so the words in memory are the same under either value, and
+a change applies to tiles already in the tile buffer.
+
+The encoder rounds ``t`` to nearest and holds it at 3, and it clips a sample to
+``2**(p+1) - 1``. A sample at the upper end of an interval is therefore coded
+in the next interval up, and samples near the top of the range stay in the last
+one. For flat blocks coded at plane ``p`` (the pattern plane then matches
+exactly), the decoded samples with MIDPOINT 0 and 1 are:
+
+=====  ===================  ===================  =======================
+``p``  lower end            upper end            top of the range
+=====  ===================  ===================  =======================
+4      2 gives 2 and 3      3 gives 4 and 5      31 to 255 give 30 and 31
+5      4 gives 4 and 6      7 gives 8 and 10     63 to 255 give 60 and 62
+6      8 gives 8 and 12     15 gives 16 and 20   127 to 255 give 120 and 124
+7      16 gives 16 and 24   31 gives 32 and 40   255 gives 240 and 248
+=====  ===================  ===================  =======================
+
+The plan's worked example, every sample 200, decodes to 208 and 216.
+
+A pixel beat with ``mc_pix_valid`` high in cycle ``m`` is decoded in all eight
+lanes under MIDPOINT of the configuration copy that the core holds in cycle
+``m - 5``, for hits and for requests served after a fill alike. A write that
+changes MIDPOINT reaches the copy at a ``clk`` edge more than one ``hclk``
+cycle and at most 16 ``hclk`` cycles (32 ns) after the ``hclk`` edge that ends
+its data phase. The bound covers a transfer of an earlier write still in the
+crossing and one extra cycle in each of its four synchronizers. At the ports
+that gives three cases:
+
+* a beat whose cycle ``m - 5`` begins within one ``hclk`` cycle of that edge,
+  or before it, is decoded under the old value;
+* a beat whose cycle ``m - 5`` begins more than 32 ns after it is decoded under
+  the new value;
+* the beats in between change over once, in return order.
+
+A value that is overwritten within the window may never reach the copy. After
+``hresetn`` the copy returns to 0 in the same way, counted from the ``hclk``
+edge at which the reset ends. After ``rst_n`` the ports open only with a fresh
+copy, so every request accepted then is decoded under the value that the copy
+brought.
+
 Where requests meet
 -------------------
 
@@ -273,6 +344,10 @@ ENABLE cleared during traffic                   no further beat or request is ac
                                                 are finished
 an invalidation during traffic                  takes effect between two requests; which of the
                                                 requests in flight see it is free
+a change of ``LANE_CFG[31]`` during traffic     each pixel beat is decoded under one value in all
+                                                eight lanes, and the beats change over once, in
+                                                return order, within the window of section
+                                                "Reconstruction point"
 a row write and a tile fetch of the same row    order free at the fabric; software waits for
                                                 ``ROWS_DONE`` (see "Frame addressing")
 ``rst_n`` during a transfer                     see "Resets"
@@ -348,7 +423,7 @@ port               dir    width  description
 ``scan_in``        in     4
 ``scan_out``       out    4
 ``cfg_word``       in     32     ``LANE_CFG`` from the core's configuration copy; only bits 6:0
-                                 are read
+                                 and 31 are read
 ``cmp_valid``      in     1      a block to compress
 ``cmp_block``      in     64
 ``cmp_row``        in     9      staging row, 0 to 511, read only with ``cmp_word = 1``
@@ -389,6 +464,9 @@ Timing, from the input edge ``e``:
   searched under the latest value registered at or before edge ``e + 4``. With
   ``CANDIDATES = 4`` its planes 4 to 7 are searched one edge later, under the
   value registered at ``e + 5``.
+* ``cfg_word[31]`` is registered in the lane. A ``tb_`` read with input edge
+  ``e`` is decoded under the latest value registered at or before edge
+  ``e + 2``.
 
 Staging row ``r`` is SRAM ``r[8]`` (``u_stage_0`` or ``u_stage_1``), address
 ``r[7:0]``. Tile word ``w = {index, group}`` is bank ``w[8]``, row ``w[7:1]``,

@@ -266,6 +266,55 @@ Resets and clock gates
 - Of ``cfg_word`` the lane registers only bits 6:0. Plane 7 is always searched,
   so its enable bit and bits 31:8 are not read.
 
+SRAM access and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM's chip enable is asserted only in a cycle in which the lane reads or
+writes it. A gated group's clock runs only in a cycle in which valid data enter
+its registers, and it is stopped while the group is idle, which out of reset is
+every other cycle. The counts over a run then follow from the traffic at the
+lane's ports.
+
+- A staging row is written once and read once by the drain. The two staging
+  SRAMs of a lane are therefore enabled in two cycles a row between them,
+  whichever of them holds the row.
+- Tile buffer SRAM ``b`` is enabled once for each read in bank ``b`` and once
+  for each of the four writes of a fill there. Holds and empty commands leave
+  both SRAMs disabled. At the top a read is an accepted request and a fill an
+  accepted read burst, in bank ``A[13]``.
+- A staging row takes two blocks, the second one of an odd row being the pad
+  block. A pass is one trip down the compressor pipeline, one a block at
+  ``CANDIDATES = 8`` and two at 4.
+
+=========================================  ============================  ==========================
+gated group                                registers                     one clock edge for each
+=========================================  ============================  ==========================
+``u_block_gate``                           block input register          cycle with ``cmp_valid``
+``u_compressor.g_gate[1]`` to ``[5]``      compressor stages             block and pass entering
+                                                                         the stage
+``u_select.u_quartet_gate``                candidate minimum stage       block and pass
+``u_select.g_two_passes.u_first_gate``     first-pass result (4 only)    block's first pass
+``u_select.u_word_gate``                   word register                 block's last pass
+``u_staging.u_first_gate``                 first word register           first word of a row
+``u_staging.u_row_gate``                   row register                  second word of a row
+``u_staging.u_data_gate``                  ``stg_data``                  drain read
+``u_tile_gate``                            fill data input register      hold or write on ``tb_op``
+``u_tile_buffer.u_fill_gate``              fill register                 hold
+``u_decompressor.u_decode_gate``,          decode and reconstruction     read
+``u_rebuild_gate``, ``u_pixel_gate``       stages, ``px_data``
+=========================================  ============================  ==========================
+
+During a reset the gates are open. The lanes leave reset at the sixth ``clk``
+edge after ``rst_n`` rises (two synchronizer and four reset tree stages, section
+"Resets"), and from the seventh edge on every gate follows the table.
+
+None of this shows at a port, and the sign-off bench may not look inside the
+design, so the testbench checks it in a build of its own on the RTL (with
+``RFC_ACTIVITY``). Monitors bound to the SRAM macros and the kit's clock-gate
+cell count the enables and edges from that seventh edge after the last core
+reset to the end of the run. The testbench compares them with these rules
+applied to the beats, requests and fills seen at the top's ports.
+
 Top
 ---
 
@@ -909,3 +958,67 @@ lane budgets in context are matters of the floorplan, the clock tree and the
 flow, and the lane's five surviving mutants change no value that the
 specification defines. From here the RTL changes only as an ECO: a patch
 applied to a copy of the frozen sources, with its own sign-off configuration.
+
+Reconstruction point ECO
+------------------------
+
+After closure the decoder's reconstruction point moves from the lower end of
+the truncated interval to its middle, switched by bit 31 of ``cfg_word``
+(``LANE_CFG[31]``, MIDPOINT). The interface note gives the decoded samples and
+the window after a write (section "Reconstruction point"). The frozen RTL,
+bench and scripts stay as they are, so make still rebuilds the closed database.
+The change is two patches in ``eco/``, one to ``rtl/`` and one to ``model/`` and
+``tb/``, which ``make eco-sources`` applies to a copy in ``build/eco/src``. It
+fails on a patch that needs an offset or fuzz, so a patch never lands on other
+sources than it was made for. ``make eco-lane-synth`` synthesizes the patched
+lane with the lane's own script into ``build/eco/rfc_lane/synth.v``, the netlist
+that the layout ECO and the sign-off configuration ``signoff/rfc_lane_eco.toml``
+start from.
+
+- The lane registers ``cfg_word[31]`` beside bits 6:0, in one flop without a
+  reset. Its pin already lies on the east half of the south edge, next to the
+  decompressor.
+- The reconstruction stage ORs the fill ``f = 2**(p-1)`` into each rebuilt
+  sample ahead of the shift by 3. The fill bits are 0 in the coded value, so an
+  OR is enough and nothing carries. ``f`` is one plane decode shared by the
+  eight samples, and it reaches bits 3:0 of a sample only.
+- The compressor is not changed. It still judges its candidates by the lower
+  end, so compressed words are the same under either value, and a change also
+  applies to tiles that are already buffered.
+- A read with lane input edge ``e`` takes the value registered at edge
+  ``e + 2``. At the top that is the core's copy five cycles ahead of
+  ``mc_pix_valid``.
+
+The change lands in the reconstruction stage (edge 6 to edge 7 of section
+"Tile-hit latency"), which was kept loose for it. The figures below are from the
+synthesized netlists at SS with ideal clocks and no wires, so they are
+estimates before layout. The stage's worst path starts at the plane register in
+both, which synthesis left unbuffered (fanout 36 frozen, 84 patched), so most
+of the difference is that net's load. The path from the new flop has 678 ps of
+slack.
+
+=============================================  ==========  ==========
+figure                                         frozen      patched
+=============================================  ==========  ==========
+lane cells at synthesis                        14,245      14,358
+reconstruction stage, worst setup slack        501.8 ps    330.6 ps
+first decode stage, worst setup slack          269.0 ps    269.0 ps
+=============================================  ==========  ==========
+
+The registers whose next state differs are the new flop and the 32 registers
+of bits 3:0 of the rebuilt samples (33 of 2,851). Their fan-in cones in the
+patched netlist hold 144 cells that the closed database lacks, and 54 cells of
+the closed lane feed only the old cones and fall dead. The layout ECO therefore
+adds about 145 instances and removes about 54, some 200 in all against the
+specification's bound of 2% of the lane's 17,842 placed cells (356). The
+decompressor region keeps 210 um2 of its allowance free for them (section
+"Lane floorplan").
+
+The ECO's bench repeats every frozen run with the bit clear and with it set,
+and adds two runs. One writes blocks at both ends of every truncated interval
+for each start plane and reads the same tiles under both values. The other
+changes the bit during a run of hits, by single writes, writes in quick
+succession, whole sets and a change while ENABLE is 0. Its checker takes the
+value for each beat from the history of register writes and the window of the
+interface note, and holds every beat to one value in all lanes and the
+change-over to return order.

@@ -1,0 +1,30 @@
+# LANE ECO LAYOUT
+# The ECO edits the closed lane's routed database, then the lane's own final stage and
+# abstracts run on the result. ECO_LANE_SYNTH names the target that writes the patched netlist.
+ECO_LANE_OUT ?= build/eco/rfc_lane
+ECO_LANE_NETLIST ?= $(ECO_LANE_OUT)/synth.v
+ECO_LANE_SYNTH ?= eco-lane-synth
+ECO_LANE_RUN = DESIGN=$(LANE) OUT_DIR=$(CURDIR)/$(ECO_LANE_OUT) SDC=$(CURDIR)/$(LANE_SDC) \
+  SHIFT_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) $(STAGE)
+
+.PHONY: eco-lane eco-lane-count
+
+eco-lane: $(ECO_LANE_SYNTH)
+	CLOSED_DIR=$(CURDIR)/$(LANE_OUT) PATCHED_NETLIST=$(CURDIR)/$(ECO_LANE_NETLIST) ECO_DIR=$(CURDIR)/eco \
+	$(ECO_LANE_RUN) eco $(ECO_LANE_OUT)/repair.odb -- eco/lane_eco.tcl eco/patch_cones.py $(LANE_COMMON) \
+	  $(LANE_SDC) $(LANE_OUT)/repair.odb $(LANE_OUT)/repair.v $(LANE_OUT)/synth.v $(ECO_LANE_NETLIST) -- \
+	  $(OPENROAD) eco/lane_eco.tcl
+	$(ECO_LANE_RUN) final $(ECO_LANE_OUT)/final.gds -- flow/lane/finish.tcl flow/gds.py flow/routed_image.py \
+	  $(LANE_COMMON) $(LANE_SDC) $(ECO_LANE_OUT)/repair.odb $(ECO_LANE_OUT)/repair.spef -- \
+	  $(OPENROAD) flow/lane/finish.tcl
+	for corner in ss ff tt; do \
+	  CORNER=$$corner STAGE_SETTINGS="DESIGN|CORNER" $(ECO_LANE_RUN) abstract_$$corner \
+	    $(ECO_LANE_OUT)/$(LANE)_$$corner.lib -- flow/lane/abstract.tcl $(LANE_COMMON) $(LANE_SDC) \
+	    $(ECO_LANE_OUT)/final.odb -- $(OPENROAD) flow/lane/abstract.tcl || exit 1; \
+	done
+	$(MAKE) eco-lane-count
+
+# Added and changed instances against the closed lane, at most the specification's 2%
+eco-lane-count:
+	CLOSED_DB=$(CURDIR)/$(LANE_OUT)/final.odb ECO_DB=$(CURDIR)/$(ECO_LANE_OUT)/final.odb \
+	  REPORT=$(CURDIR)/$(ECO_LANE_OUT)/reports/changes.txt $(OPENROAD) eco/count_changes.tcl
