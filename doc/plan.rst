@@ -1005,6 +1005,12 @@ reconstruction stage, worst setup slack        501.8 ps    330.6 ps
 first decode stage, worst setup slack          269.0 ps    269.0 ps
 =============================================  ==========  ==========
 
+On the routed databases (``eco/reconstruction_slack.tcl`` in OpenSTA at SS with
+each database's SPEF and propagated clocks; the SRAM read that feeds the first
+decode stage rests on the typical-only view, so these are estimates) the
+reconstruction stage keeps 408.1 ps of setup slack in the closed lane and
+324.4 ps in the ECO's, above the 100 ps kept for it.
+
 The registers whose next state differs are the new flop and the 32 registers
 of bits 3:0 of the rebuilt samples (33 of 2,851). Their fan-in cones in the
 patched netlist hold 144 cells that the closed database lacks, and 54 cells of
@@ -1022,3 +1028,11 @@ succession, whole sets and a change while ENABLE is 0. Its checker takes the
 value for each beat from the history of register writes and the window of the
 interface note, and holds every beat to one value in all lanes and the
 change-over to return order.
+
+The encoder is not changed and already rounds the planes it keeps to the
+nearest value, so filling the lower planes at the middle of the interval moves
+the decoded samples up by about half a step on average. In a scratch copy of
+the reference model (not kept in the project), the mean absolute error per
+sample rose from 14.14 to 16.28 on uniform random blocks and from 4.80 to 6.61
+on smooth ones with the bit set. The ECO is built as specified, and this effect
+is listed with the open items.

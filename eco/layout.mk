@@ -7,7 +7,7 @@ ECO_LANE_SYNTH ?= eco-lane-synth
 ECO_LANE_RUN = DESIGN=$(LANE) OUT_DIR=$(CURDIR)/$(ECO_LANE_OUT) SDC=$(CURDIR)/$(LANE_SDC) \
   SHIFT_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) $(STAGE)
 
-.PHONY: eco-lane eco-lane-count
+.PHONY: eco-lane eco-lane-count eco-lane-slack
 
 eco-lane: $(ECO_LANE_SYNTH)
 	CLOSED_DIR=$(CURDIR)/$(LANE_OUT) PATCHED_NETLIST=$(CURDIR)/$(ECO_LANE_NETLIST) ECO_DIR=$(CURDIR)/eco \
@@ -28,3 +28,10 @@ eco-lane: $(ECO_LANE_SYNTH)
 eco-lane-count:
 	CLOSED_DB=$(CURDIR)/$(LANE_OUT)/final.odb ECO_DB=$(CURDIR)/$(ECO_LANE_OUT)/final.odb \
 	  REPORT=$(CURDIR)/$(ECO_LANE_OUT)/reports/changes.txt $(OPENROAD) eco/count_changes.tcl
+
+# The reconstruction stage's setup slack at SS, closed and ECO lane, on their SPEF
+eco-lane-slack:
+	for folder in $(LANE_OUT) $(ECO_LANE_OUT); do \
+	  NETLIST=$$folder/final.v SPEF=$$folder/final.spef sta -no_init -exit eco/reconstruction_slack.tcl | grep WORST \
+	    | sed "s|^|$$folder: |" || exit 1; \
+	done
