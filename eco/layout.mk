@@ -35,3 +35,25 @@ eco-lane-slack:
 	  NETLIST=$$folder/final.v SPEF=$$folder/final.spef sta -no_init -exit eco/reconstruction_slack.tcl | grep WORST \
 	    | sed "s|^|$$folder: |" || exit 1; \
 	done
+
+# TOP ON THE ECO LANE
+# The top keeps its own layout. Its repaired database is finished again with the ECO
+# lane's abstract, timing views and GDS. The top's RTL is not patched and its synthesis
+# holds the lanes as black boxes, so its netlist is the closed top's.
+ECO_TOP_OUT ?= build/eco/rfc_top
+ECO_TOP_LANE_VIEWS = $(ECO_LANE_OUT)/rfc_lane.lef $(ECO_LANE_OUT)/rfc_lane_ss.lib $(ECO_LANE_OUT)/rfc_lane_ff.lib
+ECO_TOP_RUN = DESIGN=$(TOP) OUT_DIR=$(CURDIR)/$(ECO_TOP_OUT) SDC=$(CURDIR)/$(TOP_SDC) \
+  SHIFT_SDC=$(CURDIR)/$(TOP_SHIFT_SDC) TOP_SCRATCH=$(CURDIR)/$(ECO_TOP_OUT)/scratch \
+  TOP_LANE_LEF=$(CURDIR)/$(ECO_LANE_OUT)/rfc_lane.lef TOP_LANE_LIB_SS=$(CURDIR)/$(ECO_LANE_OUT)/rfc_lane_ss.lib \
+  TOP_LANE_LIB_FF=$(CURDIR)/$(ECO_LANE_OUT)/rfc_lane_ff.lib \
+  TOP_LANE_ARRIVALS=$(CURDIR)/$(ECO_LANE_OUT)/reports/final.arrivals.txt \
+  TOP_LANE_GDS=$(CURDIR)/$(ECO_LANE_OUT)/final.gds $(STAGE)
+
+.PHONY: eco-top
+eco-top: eco-lane top-repair
+	$(ECO_TOP_RUN) synth $(ECO_TOP_OUT)/synth.v -- $(TOP_OUT)/synth.v -- cp $(TOP_OUT)/synth.v $(ECO_TOP_OUT)/synth.v
+	$(ECO_TOP_RUN) repair $(ECO_TOP_OUT)/repair.odb -- $(TOP_OUT)/repair.odb -- \
+	  cp $(TOP_OUT)/repair.odb $(ECO_TOP_OUT)/repair.odb
+	FINAL_FROM=repair STAGE_SETTINGS="DESIGN|FINAL_FROM" $(ECO_TOP_RUN) final $(ECO_TOP_OUT)/final.gds -- \
+	  flow/top/final.tcl flow/top/names.tcl flow/top/gds.py flow/routed_image.py $(TOP_COMMON) $(TOP_SDC) \
+	  $(ECO_TOP_LANE_VIEWS) $(ECO_LANE_OUT)/final.gds $(ECO_TOP_OUT)/repair.odb -- $(OPENROAD) flow/top/final.tcl

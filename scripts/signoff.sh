@@ -39,17 +39,23 @@ verdict() {
 # The thread counts are those of the recorded runs, so that the layouts come out the same
 step lane-layout make THREADS=4 lane-final
 verdict lane-signoff signoff run signoff/rfc_lane.toml -j "$threads" --out build/signoff/rfc_lane
-# The top's detailed route is capped at eleven passes (the router on eight threads), as in
-# the recorded run, and its timing repair swaps flavours only
-step top-layout make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=10 top-final
+# The top's detailed route is capped at seventeen passes (the router on eight threads),
+# as in the recorded run, and its timing repair swaps flavours only
+step top-layout make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 top-final
 step top-sources scripts/check_sources.sh signoff/rfc_top.toml build/rfc_top/sources.toml
 verdict top-signoff signoff run signoff/rfc_top.toml -j "$threads" --out build/signoff/rfc_top
 step own-checks make -k CHECK_THREADS="$threads" checks
 step crossing-clocks env DATABASE=build/rfc_top/final.odb openroad -no_init -exit scripts/check_crossing_clocks.tcl
 
+# THE ECO DATABASES
+# The reconstruction point ECO on the closed lane, and the top finished again on its views
+step eco-layout make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 eco-top
+verdict lane-eco-signoff signoff run signoff/rfc_lane_eco.toml -j "$threads" --out build/signoff/rfc_lane_eco
+verdict top-eco-signoff signoff run signoff/rfc_top_eco.toml -j "$threads" --out build/signoff/rfc_top_eco
+
 passed=0
 failed=0
-for name in lane-layout lane-signoff top-layout top-sources top-signoff own-checks crossing-clocks; do
+for name in lane-layout lane-signoff top-layout top-sources top-signoff own-checks crossing-clocks eco-layout lane-eco-signoff top-eco-signoff; do
     if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
         passed=$((passed + 1))
     else
