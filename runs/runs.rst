@@ -48,4 +48,8 @@ swap repair, rebuilt top    top    9f6aa34, 23bfcba    final            +10.3   
 spread corners, routed      top    b4c9cb4             route            -66.6     -243.6    +0.8       n/a       85       74,455          top-gds.rst
 swap repair, sign-off       top    b15bdbd             final            +8.1      0         +8.7       n/a       2        74,455          top-gds.rst
 spine balance, sign-off     top    c492084             final            +9.4      0         +8.4       n/a       2        74,455          top-gds.rst
+8 um keep-out, groute       top    c57e092 trial       global route     n/r       n/r       n/r        97        n/a      n/r             top-gds.rst
+8 um, spine only, groute    top    c57e092 trial       global route     -1,006.6  -23,784   +1.2       0         n/a      n/r             top-gds.rst
+chains by leaf, groute      top    c57e092             global route     +10.4     0         -3.8 (SS)  0         n/a      73,940          top-gds.rst
+lane ECO, sign-off          lane   9fc7eaa             final            +139.0    0         +10.2      0         0        n/r             lane-eco.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -15,6 +15,23 @@ rfc_lane,setup_slack_ns,0.138783
 rfc_lane,synth_cells,14241
 rfc_lane,timed_endpoints,12184
 rfc_lane,wire_length_um,96281.8
+rfc_lane_eco,bench_compress_blocks_per_cycle,8
+rfc_lane_eco,bench_cycles,4596
+rfc_lane_eco,bench_decompress_blocks_per_cycle,8
+rfc_lane_eco,bench_hit_latency_cycles,9
+rfc_lane_eco,cell_area_um2,2558.59
+rfc_lane_eco,core_area_um2,7997.86
+rfc_lane_eco,die_area_um2,8432.34
+rfc_lane_eco,eco_changed_pct,1.1826
+rfc_lane_eco,excepted_endpoints,0
+rfc_lane_eco,exceptions,4
+rfc_lane_eco,hold_slack_ns,0.010232
+rfc_lane_eco,period_ns,1
+rfc_lane_eco,power_mw,25.4238
+rfc_lane_eco,setup_slack_ns,0.139019
+rfc_lane_eco,synth_cells,14354
+rfc_lane_eco,timed_endpoints,12188
+rfc_lane_eco,wire_length_um,97534.9
 rfc_top,bench_compress_blocks_per_cycle,8
 rfc_top,bench_cycles,4596
 rfc_top,bench_decompress_blocks_per_cycle,8

@@ -689,3 +689,84 @@ it); routing the spine's nets on M6 and M7 only, so that the balance is not left
 to the router's layer choice; slew repair on the routed top; and the flat hold
 of the one scan input. The databases of this run are not kept with the project;
 ``make`` rebuilds them.
+
+Hold cells by cause, the east edge and the spine's layers
+---------------------------------------------------------
+
+The top of commit c492084 placed 40,303 cells against 24,226 at synthesis.
+Counted on its global-route database, following each hold cell through its
+string to the pins it ends on and back to its source, the hold cells were:
+
+================================  ==================  ==================
+group                             commit c492084      commit c57e092
+================================  ==================  ==================
+shift paths only (SI)             6,394               1,028
+port inputs                       1,536               1,489
+other functional paths            755                 651
+band to lane                      0                   0
+total (all HB4xp67)               8,685               3,168
+placed cells, fill and taps out   40,303              34,998
+================================  ==================  ==================
+
+Shift paths. On the tree database before hold repair, 2,215 of the 10,051 scan
+inputs missed hold at FF and 4,400 more lay under the repair's 15 ps margin. A
+typical miss ran from ``u_distributor.u_row_address.sample_base[19]_reg`` to
+``u_distributor.u_skid.entries[535]_reg``, neighbours in the chain but under
+two different clock-gate copies below one tap: the 5% OCV on the 150 ps of
+buffers below their common point left -2.8 ps. Neighbours on one leaf read +16
+to +19 ps. The chains had been stitched by position before the tree existed, so
+7,608 of their links changed leaf. The band part of each core chain is now
+stitched again after the tree (``restitch_by_clock_branch``): flops of one leaf
+follow each other in the order the chain first met them, and the part's first
+and last flops stay, so the wires from the scan_in port and to the lane's pin
+keep their buffers. Leaf changes fell to 1,373, and the scan inputs under 15 ps
+from 6,600 to 1,040.
+
+The first version moved every buffer off the links, including the long-wire
+buffers between the west-edge scan_in ports and the east columns' first flops;
+the tree stage then read -435 ps of setup on ``scan_in[15]`` into
+``u_tile_manager.axi_araddr[20]_reg/SI`` (an unbuffered 2 ns wire), and was
+stopped.
+
+Port inputs. The input budgets count from a reference register at the mean
+arrival, and OpenSTA gives the path from that register's clock to the capture
+register's no reconvergence credit, so each input carries the 5% OCV of both
+trees, about 10% of 330 ps at FF. ``axi_rdata[100]`` read -43.4 ps and
+``dbk_data[100]`` -36.7 ps before repair, and each input still takes two HB4
+cells. Moving the capture registers' clocks earlier would cut this, but the
+port registers must stay within 50 ps of their mean (sign-off ``clocks``),
+which leaves too little room at FF; it was not tried. The south and scan inputs
+now get 10 ps more margin in the flow's hold repair (a ``-min -10`` input delay
+at global route only), since flat timing counts their budgets from a reference
+14 ps earlier.
+
+East edge. A placement keep-out now stands along the east edge of the band from
+the tree stage on. Two widths were judged at global route (same placed
+database, four threads):
+
+================================  ==============  ============  ==============
+keep-out                          overflow        wire          setup, initial
+================================  ==============  ============  ==============
+none (commit c492084)             0               586 mm        +12.4 ps
+8 um, clock nets over 40 um on    97 (M6 34, M4   639 mm        not reached
+M6 and M7                         27, M2 17)
+8 um, spine only on M6 and M7     0               686 mm        -1,006.6 ps
+4 um, spine only on M6 and M7     0               614 mm        +8.4 ps
+================================  ==============  ============  ==============
+
+At 8 um the cells it displaced piled up at its west side (x = 520 um), where
+every overflow lay, across the read data's wires. At 4 um the densest 5 um bins
+hold 712 pins (959 before, 650 is the spread's bar) and stand west of the
+keep-out at x = 515 to 530 um.
+
+Spine. The router takes one layer range for all nets typed clock. For the global
+route the tree's nets under 100 um are typed as signals and the spine's seven
+nets keep the clock type with ``-clock M6-M7``; all seven then have their guides
+on M6 and M7 alone (M1 to M5 only at their pins). With every clock net over
+40 um held there, the gated trunks at the east end overflowed M6.
+
+Global route of commit c57e092 (tree and global route in a scratch folder
+with the committed scripts, four threads): no overflow, 614 mm of wire, setup
++10.4 ps and hold -3.8 ps at SS, on a functional path that the repair left
+(``u_distributor.u_skid.entries[979]_reg`` into a lane slice, with 90 ps of
+clock skew between them). The electrical repairs now keep every wire under 150 um.
