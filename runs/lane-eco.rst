@@ -60,3 +60,30 @@ chain, which is one flop longer), flat timing across the ECO lanes and the top,
 and the lane budgets in the eight contexts. The top on the ECO lane's views
 (``make eco-top``) has not been built, so ``signoff/rfc_top_eco.toml`` has not
 run past its sources (lock, design, bench, coverage and mutants pass there).
+
+The top on the ECO lane
+-----------------------
+
+``make eco-top`` finished the top of record (its repaired database of commit
+c492084, layout unchanged) on the ECO lane's abstract, timing views and GDS:
+setup +8.6 ps and hold +4.9 ps at SS, +204.1 ps and +8.7 ps at FF, the same as
+on the closed lane. The project's own checks on the ECO databases (``make
+checks`` with the ECO lane and top):
+
+===============================  ====================  ====================
+check                            closed (c492084)      ECO
+===============================  ====================  ====================
+flat setup, SS                   +9.4 ps               +9.4 ps
+flat hold, SS / FF               -0.3 / +7.3 ps        +0.3 / +6.9 ps
+flat skew, SS / FF               99.7 / 66.8 ps        **100.2** / 66.7 ps
+lane budgets, 8 contexts         pass at SS and FF     pass at SS and FF
+lane scan shift                  4 chains pass         4 chains pass (709)
+SLVT share                       7.69%                 7.67%
+===============================  ====================  ====================
+
+The flat skew, which stood 0.3 ps under its limit on the closed databases, is
+0.2 ps over it with the ECO lane: the lane's insertion moved by under a
+picosecond. It is listed in ``signoff/pending``. The spread of the lanes' clock
+pins (28 ps at SS, west lanes 213 to 219 ps, east lanes 235 to 241 ps) is the
+share to cut; the current flow routes the spine on M6 and M7 and balances the
+pins to 12 ps, but has not yet been routed to the end.

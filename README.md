@@ -4,7 +4,7 @@ Trimline-RFC is the reference-frame recompression engine of a video decoder chip
 
 ![Routed engine: eight lanes over the band (top of commit c492084, record "Crowded corners spread, repaired by flavour swaps")](runs/rfc_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and the sign-off command has run in full on both. The lane passes every check but the mutant bar (SIGNOFF OPEN). The top (commit c492084) meets setup and hold at both corners and in both modes, IR, clocks, power and the bench, and reads SIGNOFF OPEN on the unfinished corner of its detailed route (66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 pins over the slew limit and the lane's open verdict. Flat timing across the levels meets setup and the skew limit and misses hold by 0.3 ps on one scan input. The RTL is frozen at commit 4ecd613.
+The design is **not signed off**. Both levels are routed to GDS and the sign-off command has run in full on both. The lane passes every check but the mutant bar (SIGNOFF OPEN), whose two decisive survivors only an internal check can see, which the command's bench rules bar; the project's activity build stands in and catches them. The top of record (commit c492084) meets setup and hold at both corners and in both modes, IR, clocks, power and the bench, and reads SIGNOFF OPEN on the unfinished corner of its detailed route (66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 pins over the slew limit and the lane's open verdict. The top flow at this commit (c57e092 and later) cuts the hold cells at global route from 8,685 to 3,168 and routes the clock spine on M6 and M7, but its detailed route has not been run to the end. The reconstruction point ECO is laid into the lane (1.08% of its cells changed) and its sign-off is open on the same mutant bar only. The RTL is frozen at commit 4ecd613.
 
 ## Targets and results
 
@@ -36,7 +36,12 @@ Each figure names the commit of the sources and the run it comes from. Figures f
 | top die | | 535.410 x 191.430 um (102,493.5 um2) | top sign-off |
 | lane scan | four chains, shift simulation | 707, 708, 707 and 708 flops, all pass | scripts/scan_shift.sh on the lane's final netlist |
 | top scan | 17 chains, shift simulation | 2,025 to 2,029 flops in chains 0 to 15, 248 in chain 16, all pass | scripts/scan_shift.sh on the final netlists |
-| mutants | sign-off bars | top passes (27 of 30, 15 of 20); lane **25 of 30, open** | top sign-off; runs/mutants.rst |
+| mutants | sign-off bars | top passes (27 of 30, 15 of 20); lane **25 of 30, open** (the activity build, an own check, 27 of 30 and 19 of 20) | top sign-off; runs/mutants.rst |
+| hold cells at the top | fewer than 4,000 (plan of the closure work) | 8,685 at global route (commit c492084); 3,168 at global route with the chains stitched by clock leaf (commit c57e092, not yet routed to the end) | runs/top-gds.rst, "Hold cells by cause" |
+| ECO instances | under 2% of the lane's cells | 158 added, 35 changed, 53 removed: 1.08% (own count), 1.18% (sign-off) | `make eco-lane` at commit 9fc7eaa, runs/lane-eco.rst |
+| ECO lane | sign-off at the frozen limits | SIGNOFF OPEN, 28 checks pass, open on mutants (25 of 30); setup +139.0 ps, hold +10.2 ps; equivalent to the patched RTL | `signoff run signoff/rfc_lane_eco.toml -j 3 --record`, runs/lane-eco.rst |
+| ECO own checks | as for the closed database | flat setup +9.4 ps, hold +0.3 ps at SS (+6.9 ps at FF); **flat skew 100.2 ps at SS** (66.7 ps at FF); lane budgets pass in all 8 contexts at SS and FF; lane scan 4 chains pass (707 to 709 flops); SLVT 7.67% | `make checks` with the ECO databases (the top of record finished on the ECO lane's views) |
+| reconstruction stage slack | at least 100 ps at SS | 408.1 ps closed, 324.4 ps ECO (estimates: SRAM read on the typical-only view) | `make eco-lane-slack` |
 | coverage | 90% of lines and branches | top 99.9% and 99.2%, lane 100% and 97.9% | top and lane sign-off |
 
 ## Running
@@ -65,9 +70,10 @@ Required tools, all on the project's machine: the installed `signoff` command (t
 ## Status
 
 - The RTL is frozen at commit 4ecd613 (doc/plan.rst, section "RTL freeze"); the misses below call for no RTL change.
-- The lane, on the flow of commit de7b2e5, passes every sign-off check but the mutant bar: 25 of 30 caught, 26 needed. Four of the five survivors change no output in any cycle of any run, and one changes `px_data` only in a core reset before the first read, where the interface leaves it unknown (runs/mutants.rst). Its verdict is SIGNOFF OPEN.
-- The top of record is that of commit c492084, built on that lane from its floorplan. Cells in crowded bins are spread after hold repair, the last electrical repair keeps slew and load margins, and the grid's via stacks use 80 nm cuts. Against the earlier tops, the DRC markers fell from 33,655 to 2 and the slew misses from 121 to 8. The detailed route ended at 85 markers after eleven passes, most of them where the 256 AXI read data nets drop from their east edge pins to their buffers within 5 um of the edge.
-- The post-route repair changes flavours only, since a router started on the routed top takes up every net again. It first balances the lanes' clock pins (40.1 to 20.0 ps, after the router put the spine's east and west branches on different layers), then swaps cells on the failing paths: 43 swaps took the routed top from -67.2 / -2.8 ps to +8.6 / +4.9 ps, and sign-off reads +9.4 / +8.4 ps (runs/top-gds.rst).
-- Still open, each in `signoff/pending` with its figure: the south-east corner's routing (markers, shorts, the 2 DRC markers and the 4 LVS shorts), 8 slew pins, the flat hold of 0.3 ps on one scan input, and the lane's mutant bar, which also leaves the top's `levels` check open. The plan's section "Size" keeps the measured sizes against the planned ones; the limits' `cells` values are ceilings on synthesis, not planned sizes.
-- `make signoff` has not yet been run end to end from a clean checkout; its steps were run one by one on this checkout's builds, with the thread counts it uses.
-- CI (`.ci/run` on a clean clone of commit 8ccf76c, with an empty HOME): 8 steps passed, 0 failed.
+- The lane, on the flow of commit de7b2e5, passes every sign-off check but the mutant bar: 25 of 30 caught, 26 needed. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The plan now specifies the lane's SRAM enables and gated clock edges, and the testbench's activity build (a CI step) checks them and catches both. The row in `signoff/pending` starts with `tool:`.
+- The top of record is that of commit c492084, on that lane: SIGNOFF OPEN on the south-east corner of its route (85 router markers after eleven passes; 66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 slew pins and the lane's verdict. Flat hold misses by 0.3 ps on one scan input.
+- The top flow at commit c57e092 restitches the band's scan chains by clock leaf after the tree (hold cells at global route 8,685 to 3,168, placed cells 40,303 to 34,998), keeps a 4 um placement keep-out at the east edge, routes the clock spine on M6 and M7 only, limits wires to 150 um in the electrical repairs and adds 10 ps of hold margin on the south and scan inputs. Its global route has no overflow, +10.4 ps of setup and -3.8 ps of hold at SS on one functional path. Its detailed route converged more slowly than the top of record's (1,956 markers after the fifth pass against 798, 1,812 of them in the lower east end, where the keep-out moved the knot west rather than dissolving it) and was stopped unfinished, so `make` at this commit does not rebuild the top of record: its figures come from the flow of commit c492084 (runs/top-gds.rst, "Detailed route of commit c57e092, stopped").
+- A post-route ECO stage that resizes and buffers (`make top-eco`) clears the 8 slew pins and the flat hold miss on the top of record, but its incremental route left 2,588 markers after one pass; it is not part of the flow yet (runs/top-gds.rst).
+- The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). The ECO lane reads SIGNOFF OPEN on the mutant bar only. Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
+- `make handoff` writes every level's GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDCs with a manifest; doc/integration.rst covers what chip integration needs.
+- `make signoff` (now with the ECO databases) has not been run end to end from a clean checkout; its steps were run one by one on this checkout's builds.
