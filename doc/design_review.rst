@@ -5,7 +5,8 @@ The plan was worked through case by case against the requirements before any
 design work. Each row is a fault shown by a failing case, with the fix now in the
 plan and the testbench run or flow check that covers it. R1 to R12 are the
 findings on the architecture plan. S1 to S6 come from a second reading of the
-plan.
+plan. E1 and E2 come from working the reconstruction point ECO through the
+reference model and the closed databases.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +176,26 @@ plan.
        crossings is clocked from the port through buffers only, 151 registers
        on the top database; seen to fail on a copy with one register moved
        behind a clock gate
+
+   * - E1
+     - The encoder rounds the planes it keeps to the nearest value, so a decoder
+       that fills the lower planes at the middle of the interval adds half a
+       step to most samples. In a scratch copy of the reference model the mean
+       absolute error rose from 4.80 to 6.61 per sample on smooth blocks.
+     - medium
+     - None in the ECO, which is built as the requirements state it; the plan's
+       section "Reconstruction point ECO" gives the figures for the architects.
+     - midpoint_ends (the exact samples of the interface note at both ends of
+       every interval)
+   * - E2
+     - The closed databases' flat skew stood 0.3 ps under the 100 ps limit, so
+       any change inside the lane could break it. With the ECO lane it reads
+       100.2 ps at SS.
+     - medium
+     - The spread of the lanes' clock pins is cut: the spine is routed on M6
+       and M7 only and the pins are balanced to 12 ps (not yet routed to the
+       end).
+     - ``make checks`` on the ECO databases (clock tree, flat)
 
 The rest of the plan held when worked through. The 32-bit word carries every
 field of the block code. The tile buffer holds 64 tiles of 8 groups in 512 words
