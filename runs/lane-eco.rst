@@ -87,3 +87,15 @@ picosecond. It is listed in ``signoff/pending``. The spread of the lanes' clock
 pins (28 ps at SS, west lanes 213 to 219 ps, east lanes 235 to 241 ps) is the
 share to cut; the current flow routes the spine on M6 and M7 and balances the
 pins to 12 ps, but has not yet been routed to the end.
+
+Sign-off of the top on the ECO lane (``signoff run signoff/rfc_top_eco.toml -j 6
+--record``, 39 minutes): SIGNOFF FAIL, 24 checks pass; routing, DRC, LVS and
+electrical fail on the closed top's own open items (66 rule markers and 47
+shorts, 2 M4.S.1 markers, 4 shorts, 8 slew pins), and levels is open on the ECO
+lane's verdict. Those items were not yet listed for this configuration when it
+ran; they are now (``signoff/pending``), and it was not run again. Slack, clocks,
+IR, bench, coverage, mutants (27 of 30) and gatesim pass. Its database is the
+closed top's byte for byte, since the lane's abstract did not change, so the
+configuration has no ``[frozen]`` table: the command refuses a start that is
+the final layout itself. The top's scan shift on the ECO netlists was still
+running when this record was written.

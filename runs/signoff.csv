@@ -49,3 +49,20 @@ rfc_top,setup_slack_ns,0.009387
 rfc_top,synth_cells,24226
 rfc_top,timed_endpoints,44697
 rfc_top,wire_length_um,528655
+rfc_top_eco,bench_compress_blocks_per_cycle,8
+rfc_top_eco,bench_cycles,4596
+rfc_top_eco,bench_decompress_blocks_per_cycle,8
+rfc_top_eco,bench_hit_latency_cycles,9
+rfc_top_eco,cell_area_um2,6940.25
+rfc_top_eco,core_area_um2,100928
+rfc_top_eco,die_area_um2,102494
+rfc_top_eco,excepted_endpoints,636
+rfc_top_eco,exceptions,15
+rfc_top_eco,hold_slack_ns,0.008365
+rfc_top_eco,max_delays_ns,1
+rfc_top_eco,period_ns,1
+rfc_top_eco,power_mw,221.365
+rfc_top_eco,setup_slack_ns,0.009387
+rfc_top_eco,synth_cells,24226
+rfc_top_eco,timed_endpoints,44713
+rfc_top_eco,wire_length_um,528655

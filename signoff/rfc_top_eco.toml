@@ -6,6 +6,10 @@ synth = "build/eco/rfc_top/synth.v"
 odb = "build/eco/rfc_top/final.odb"
 gds = "build/eco/rfc_top/final.gds"
 
+# The top keeps its own layout. Finished again on the ECO lane's views, its database is the
+# closed top's byte for byte, so a [frozen] table has nothing to compare (the command refuses a
+# start that is the final layout itself).
+
 # MODES
 [[mode]]
 name = "func"
