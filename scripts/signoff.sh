@@ -52,10 +52,14 @@ step crossing-clocks env DATABASE=build/rfc_top/final.odb openroad -no_init -exi
 step eco-layout make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 eco-top
 verdict lane-eco-signoff signoff run signoff/rfc_lane_eco.toml -j "$threads" --out build/signoff/rfc_lane_eco
 verdict top-eco-signoff signoff run signoff/rfc_top_eco.toml -j "$threads" --out build/signoff/rfc_top_eco
+step eco-checks make -k CHECK_THREADS="$threads" CHECK_OUT=build/checks_eco \
+    LANE_DB=build/eco/rfc_lane/final.odb LANE_NETLIST=build/eco/rfc_lane/final.v \
+    LANE_SPEF=build/eco/rfc_lane/final.spef LANE_SCAN_REPORT= TOP_DB=build/eco/rfc_top/final.odb \
+    TOP_NETLIST=build/eco/rfc_top/final.v TOP_SPEF=build/eco/rfc_top/final.spef checks
 
 passed=0
 failed=0
-for name in lane-layout lane-signoff top-layout top-sources top-signoff own-checks crossing-clocks eco-layout lane-eco-signoff top-eco-signoff; do
+for name in lane-layout lane-signoff top-layout top-sources top-signoff own-checks crossing-clocks eco-layout lane-eco-signoff top-eco-signoff eco-checks; do
     if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
         passed=$((passed + 1))
     else

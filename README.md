@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-candidate bench run, the four-state Icarus run, the lane's flow through placement with the floorplan and scan check, and `signoff run --early` on both levels. `make help` lists the flow's stages; `make lane-final` takes the lane to GDS and views, `make top-final` the top (on the lane's views), `make checks` runs the project's own checks on the final layouts, and `make signoff` does all of it from a clean checkout and runs the sign-off command at both levels (`scripts/signoff.sh`; it exits 1 unless both levels say SIGNOFF PASS and every own check passes).
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-candidate bench run, the four-state Icarus run, the activity build of the bench (SRAM enables and gated clock edges), the lane's flow through placement with the floorplan and scan check, and `signoff run --early` on both levels. `make help` lists the flow's stages; `make lane-final` takes the lane to GDS and views, `make top-final` the top (on the lane's views), `make eco-lane` and `make eco-top` lay the reconstruction point ECO into the closed lane and finish the top on its views, `make handoff` writes the hand-off views, `make checks` runs the project's own checks on the final layouts, and `make signoff` does all of it from a clean checkout and runs the sign-off command on the closed and the ECO configurations of both levels (`scripts/signoff.sh`; it exits 1 unless every configuration says SIGNOFF PASS and every own check passes).
 
 Required tools, all on the project's machine: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, and the ASAP7 kit with the OpenROAD flow scripts' asap7 platform (`$FLOW_HOME`, `$PDK_ROOT`).
 
