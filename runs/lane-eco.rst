@@ -97,5 +97,6 @@ ran; they are now (``signoff/pending``), and it was not run again. Slack, clocks
 IR, bench, coverage, mutants (27 of 30) and gatesim pass. Its database is the
 closed top's byte for byte, since the lane's abstract did not change, so the
 configuration has no ``[frozen]`` table: the command refuses a start that is
-the final layout itself. The top's scan shift on the ECO netlists was still
-running when this record was written.
+the final layout itself. The scan shift simulation on the ECO netlists passes
+through all 17 chains of the top (2,025 to 2,031 flops in chains 0 to 15, 248 in
+chain 16) and the lane's four.

@@ -40,7 +40,7 @@ Each figure names the commit of the sources and the run it comes from. Figures f
 | hold cells at the top | fewer than 4,000 (plan of the closure work) | 8,685 at global route (commit c492084); 3,168 at global route with the chains stitched by clock leaf (commit c57e092, not yet routed to the end) | runs/top-gds.rst, "Hold cells by cause" |
 | ECO instances | under 2% of the lane's cells | 158 added, 35 changed, 53 removed: 1.08% (own count), 1.18% (sign-off) | `make eco-lane` at commit 9fc7eaa, runs/lane-eco.rst |
 | ECO lane | sign-off at the frozen limits | SIGNOFF OPEN, 28 checks pass, open on mutants (25 of 30); setup +139.0 ps, hold +10.2 ps; equivalent to the patched RTL | `signoff run signoff/rfc_lane_eco.toml -j 3 --record`, runs/lane-eco.rst |
-| ECO own checks | as for the closed database | flat setup +9.4 ps, hold +0.3 ps at SS (+6.9 ps at FF); **flat skew 100.2 ps at SS** (66.7 ps at FF); lane budgets pass in all 8 contexts at SS and FF; lane scan 4 chains pass (707 to 709 flops); SLVT 7.67% | `make checks` with the ECO databases (the top of record finished on the ECO lane's views) |
+| ECO own checks | as for the closed database | flat setup +9.4 ps, hold +0.3 ps at SS (+6.9 ps at FF); **flat skew 100.2 ps at SS** (66.7 ps at FF); lane budgets pass in all 8 contexts at SS and FF; lane scan 4 chains pass (707 to 709 flops), top scan 17 chains pass; SLVT 7.67% | `make checks` with the ECO databases (the top of record finished on the ECO lane's views) |
 | reconstruction stage slack | at least 100 ps at SS | 408.1 ps closed, 324.4 ps ECO (estimates: SRAM read on the typical-only view) | `make eco-lane-slack` |
 | coverage | 90% of lines and branches | top 99.9% and 99.2%, lane 100% and 97.9% | top and lane sign-off |
 
