@@ -22,21 +22,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# EAST EDGE KEEP-OUT
-# The 256 read data inputs enter on M4 and M6 within the band's height. With their
-# input buffers and hold delay cells placed against the edge, the wires that drop from
-# the pins to those cells left the detailed router a knot it did not finish. From here
-# on no cell stands within the keep-out, so the pins' wires run west on their own
-# layers before they drop. At 8 um the cells that it displaced piled up at its west
-# side, where the global route overflowed across the read data's wires; 4 um clears
-# the pins' first cells from the edge without that. The rows' end caps stay outside.
-set east_keepout 4.0
-set core [$block getCoreArea]
-set band_top [lindex [[$block findInst u_lane_0] getLocation] 1]
-set end_cap [[ord::get_db] findMaster $tap_cell]
-odb::dbBlockage_create $block [expr {[$core xMax] - round($east_keepout * $units)}] [$core yMin] \
-  [expr {[$core xMax] - [$end_cap getWidth]}] $band_top
-
 # LANE REGISTER ARRIVAL
 # The lane's mean register arrival behind its clock pin, from the lane's own report
 # (clk ss: N registers, min A mean B max C ps). The band's flops are delayed to it.

@@ -110,12 +110,23 @@ place_row $centre_pins M5 [expr {$centre_x - $centre_span / 2}] [expr {$centre_x
 
 # EAST PINS
 # The memory fabric enters within the band's height, alternating between M4
-# and M6 so that each layer has room for its wires: reads to the south,
-# writes to the north.
+# and M6 so that each layer has room for its wires. Read and write data bits
+# take turns over the whole height, so that the read data's input buffers and
+# delay cells and the W buffer's output cells spread over the band: with the
+# read data in the south half alone, their cells made the densest knot of the
+# die, which the detailed router did not finish.
+set data_pins {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  set pair [list "axi_rdata\[$bit\]" "axi_wdata\[$bit\]"]
+  if {$bit % 2} {
+    set pair [lreverse $pair]
+  }
+  lappend data_pins {*}$pair
+}
 set axi_pins [concat axi_arvalid axi_arready [bus axi_araddr 0 39] [bus axi_arlen 0 7] \
-  axi_rvalid axi_rready [bus axi_rdata 0 255] [bus axi_rresp 0 1] axi_rlast \
+  axi_rvalid axi_rready [bus axi_rresp 0 1] axi_rlast $data_pins \
   axi_awvalid axi_awready [bus axi_awaddr 0 39] [bus axi_awlen 0 7] \
-  axi_wvalid axi_wready [bus axi_wdata 0 255] axi_wlast \
+  axi_wvalid axi_wready axi_wlast \
   axi_bvalid axi_bready [bus axi_bresp 0 1]]
 # A pin is as wide as its layer's wires. M4 pins 32 nm wide, as on M6, broke the
 # layer's width table and stood 20 nm from wires on the next track, which left most

@@ -72,7 +72,7 @@ Required tools, all on the project's machine: the installed `signoff` command (t
 - The RTL is frozen at commit 4ecd613 (doc/plan.rst, section "RTL freeze"); the misses below call for no RTL change.
 - The lane, on the flow of commit de7b2e5, passes every sign-off check but the mutant bar: 25 of 30 caught, 26 needed. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The plan now specifies the lane's SRAM enables and gated clock edges, and the testbench's activity build (a CI step) checks them and catches both. The row in `signoff/pending` starts with `tool:`.
 - The top of record is that of commit c492084, on that lane: SIGNOFF OPEN on the south-east corner of its route (85 router markers after eleven passes; 66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 slew pins and the lane's verdict. Flat hold misses by 0.3 ps on one scan input.
-- The top flow at commit c57e092 restitches the band's scan chains by clock leaf after the tree (hold cells at global route 8,685 to 3,168, placed cells 40,303 to 34,998), keeps a 4 um placement keep-out at the east edge, routes the clock spine on M6 and M7 only, limits wires to 150 um in the electrical repairs and adds 10 ps of hold margin on the south and scan inputs. Its global route has no overflow, +10.4 ps of setup and -3.8 ps of hold at SS on one functional path. Its detailed route converged more slowly than the top of record's (1,956 markers after the fifth pass against 798, 1,812 of them in the lower east end, where the keep-out moved the knot west rather than dissolving it) and was stopped unfinished, so `make` at this commit does not rebuild the top of record: its figures come from the flow of commit c492084 (runs/top-gds.rst, "Detailed route of commit c57e092, stopped").
+- The top flow at commit c57e092 restitches the band's scan chains by clock leaf after the tree (hold cells at global route 8,685 to 3,168, placed cells 40,303 to 34,998), routes the clock spine on M6 and M7 only, limits wires to 150 um in the electrical repairs and adds 10 ps of hold margin on the south and scan inputs; it also kept a 4 um placement keep-out at the east edge. Its global route has no overflow, +10.4 ps of setup and -3.8 ps of hold at SS on one functional path. Its detailed route converged more slowly than the top of record's (1,956 markers after the fifth pass against 798, 1,812 of them in the lower east end, where the keep-out moved the knot west rather than dissolving it) and was stopped unfinished, so `make` at this commit does not rebuild the top of record: its figures come from the flow of commit c492084 (runs/top-gds.rst, "Detailed route of commit c57e092, stopped"). The keep-out is gone since; the read and write data pins now take turns over the east edge, which leaves 10,881 pins in the lower 20 um of the east end against 13,485, with no overflow and +9.9 ps of setup and hold at global route. That flow has not been routed in detail.
 - A post-route ECO stage that resizes and buffers (`make top-eco`) clears the 8 slew pins and the flat hold miss on the top of record, but its incremental route left 2,588 markers after one pass; it is not part of the flow yet (runs/top-gds.rst).
 - The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). The ECO lane reads SIGNOFF OPEN on the mutant bar only. Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
 - `make handoff` writes every level's GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDCs with a manifest; doc/integration.rst covers what chip integration needs.
