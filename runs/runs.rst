@@ -53,5 +53,5 @@ spine balance, sign-off     top    c492084             final            +9.4    
 chains by leaf, groute      top    c57e092             global route     +10.4     0         -3.8 (SS)  0         n/a      73,940          top-gds.rst
 lane ECO, sign-off          lane   9fc7eaa             final            +139.0    0         +10.2      0         0        n/r             lane-eco.rst
 top on ECO lane, sign-off   top    f4e728f, c492084    final            +9.4      0         +8.4 (SS)  n/a       2        74,455          lane-eco.rst
-interleaved pins, groute    top    this record         global route     +9.9      0         +9.9 (SS)  0         n/a      n/r             top-gds.rst
+interleaved pins, groute    top    1b08185             global route     +9.9      0         +9.9 (SS)  0         n/a      n/r             top-gds.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================
