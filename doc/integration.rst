@@ -301,8 +301,10 @@ Open items
 Each stands in ``signoff/pending`` with its figure, unless noted.
 
 - Lane sign-off is OPEN on the mutant bar, 25 of 30 caught against 26 needed.
-  Four of the survivors change no port value in any run (run record "Mutant
-  survivors"). The top's ``levels`` check stays open with it.
+  Two survivors change only gated clock edges and idle SRAM enables, which the
+  testbench's activity build checks and catches but the sign-off bench may not
+  look at; three change no output (run record "Mutant survivors"). The top's
+  ``levels`` check stays open with it.
 - Top routing: 66 rule markers and 47 shorts after eleven capped passes of the
   detailed route, most at the south-east corner where the AXI read data nets
   drop from their edge pins.
@@ -316,5 +318,12 @@ Each stands in ``signoff/pending`` with its figure, unless noted.
   the tile manager. The top alone reads +8.4 ps.
 - ``make signoff`` has not been run end to end from a clean checkout (not in
   the pending list).
-- The ECO's databases and views are not built yet (not in the pending list).
+- The reconstruction point ECO is built (``make eco-lane``, ``make eco-top``):
+  the ECO lane is OPEN on the same mutant bar, and the top on it carries the
+  closed top's open items above. Flat skew across the ECO lanes and the top
+  reads 100.2 ps at SS against 100 ps. The hand-off views of the ECO databases
+  are made with ``HANDOFF_DATABASES += build/eco/rfc_lane build/eco/rfc_top``
+  but have not been built (not in the pending list). With the bit set, decoded
+  samples sit half a step higher on average, since the encoder already rounds
+  (Trimline-RFC plan, section "Reconstruction point ECO").
 - The limits of the views above (not in the pending list).
