@@ -851,7 +851,11 @@ west          ``ahb_``, ``hclk``, ``hresetn``, ``scan_`` and ``test_mode``
 
 The east edge carries 624 ``axi_`` pins, spread evenly over the band's height
 less 1 um and alternately on M4 and M6. Each layer takes 312 pins at 0.125 um,
-about 2.6 M4 tracks or 1.95 M6 tracks apart.
+about 2.6 M4 tracks or 1.95 M6 tracks apart. Read and write data bits take
+turns over the whole height, so that the read data's input buffers and hold
+delay cells and the W buffer's output cells share the east end evenly. With
+the read data in the south half alone, that corner held the densest cells of
+the die and the last markers of the detailed route.
 
 Signals at the top route on M2 to M7. M8 and M9 carry power only.
 
