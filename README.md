@@ -77,3 +77,4 @@ Required tools, all on the project's machine: the installed `signoff` command (t
 - The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). The ECO lane reads SIGNOFF OPEN on the mutant bar only. Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
 - `make handoff` writes every level's GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDCs with a manifest; doc/integration.rst covers what chip integration needs.
 - `make signoff` (now with the ECO databases) has not been run end to end from a clean checkout; its steps were run one by one on this checkout's builds.
+- CI (`.ci/run` on a clean clone of commit 488a710, with an empty HOME): 9 steps passed, 0 failed.
