@@ -98,4 +98,4 @@ ci:
 # From a clean checkout: both levels to GDS, signoff run at both levels, own checks
 .PHONY: signoff
 signoff:
-	THREADS=8 scripts/signoff.sh
+	scripts/signoff.sh

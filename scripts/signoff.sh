@@ -1,27 +1,60 @@
 #!/bin/bash
-# make signoff: every level from its sources to GDS, the sign-off command at both
-# levels, and the project's own checks on the final layouts. Each step runs even when
-# an earlier one failed, as long as its inputs exist; the closing line says whether
-# everything passed. Only a SIGNOFF PASS at both levels and every own check passing
-# count as signed off, and the script exits 1 otherwise.
+# make signoff: every level from its sources to GDS, the sign-off command on the closed
+# and ECO configurations, and the project's own checks on the final layouts. Each step
+# runs even when an earlier one failed, as long as its inputs exist; the closing lines say
+# whether everything passed. Only SIGNOFF PASS in all four configurations and every own
+# check passing count as signed off, and the script exits 1 otherwise.
+#
+# Steps that do not depend on each other run side by side, within 15 cores. A step that
+# already ran on the same sources and databases is not run again after a stop: the layout
+# stages keep their own content stamps, and every other step keeps a stamp of the tracked
+# sources and of the build files that it reads.
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
 out=build/signoff-all
 mkdir -p "$out"
-rm -f "$out"/*.status
+sources=$(git ls-files -s | sha256sum | cut -d' ' -f1)
+[ -z "$(git status --porcelain --untracked-files=no)" ] || echo "signoff: the checkout has uncommitted changes"
 
+# STEPS
+# step NAME [FILE...] -- COMMAND: the files are the build results that the step reads
 step() {
     local name=$1
     shift
-    echo "signoff step $name: running, log in $out/$name.log"
-    if "$@" > "$out/$name.log" 2>&1; then
-        echo pass > "$out/$name.status"
-    else
-        echo fail > "$out/$name.status"
+    local inputs=()
+    while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+        inputs+=("$1")
+        shift
+    done
+    shift
+    local hash
+    hash=$({
+        echo "$sources"
+        printf '%s\n' "$*"
+        for file in "${inputs[@]}"; do
+            printf '%s ' "$file"
+            sha256sum < "$file" 2>/dev/null || echo missing
+        done
+    } | sha256sum | cut -d' ' -f1)
+    if [ ${#inputs[@]} -gt 0 ] && [ "$(cut -d' ' -f1 "$out/$name.stamp" 2>/dev/null)" = "$hash" ]; then
+        cut -d' ' -f2 "$out/$name.stamp" > "$out/$name.status"
+        echo "signoff step $name: $(cat "$out/$name.status") (stamp unchanged, not run again)"
+        return
     fi
-    echo "signoff step $name: $(cat "$out/$name.status")"
+    rm -f "$out/$name.stamp"
+    echo "signoff step $name: running from $(date -u +%H:%M), log in $out/$name.log"
+    local start
+    start=$(date +%s)
+    local status=fail
+    if "$@" > "$out/$name.log" 2>&1; then
+        status=pass
+    fi
+    local minutes=$(( ($(date +%s) - start + 30) / 60 ))
+    echo "$(date -u +%F) $name $minutes" >> "$out/minutes.txt"
+    [ ${#inputs[@]} -eq 0 ] || echo "$hash $status" > "$out/$name.stamp"
+    echo "$status" > "$out/$name.status"
+    echo "signoff step $name: $status after $minutes minutes"
 }
 
 # The sign-off command passes only on SIGNOFF PASS; OPEN and PARTIAL exit 0 but are
@@ -33,33 +66,87 @@ verdict() {
     local last
     last=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/$name.log" | tail -n 1)
     echo "signoff step $name: ${last:-no verdict line}"
-    [ "$last" = "SIGNOFF PASS" ] || echo fail > "$out/$name.status"
+    if [ "$last" != "SIGNOFF PASS" ]; then
+        echo fail > "$out/$name.status"
+    fi
 }
 
+# Waits for another branch's step to end
+after() {
+    while [ ! -f "$out/$1.status" ]; do
+        sleep 30
+    done
+}
+
+# Layout results that a step reads
+lane_results() {
+    ls "$1"/final.odb "$1"/final.gds "$1"/final.v "$1"/final.spef "$1"/synth.v "$1"/rfc_lane_*.lib 2>/dev/null
+}
+top_results() {
+    ls "$1"/final.odb "$1"/final.gds "$1"/final.v "$1"/final.spef "$1"/synth.v 2>/dev/null
+}
+
+# A status belongs to this run only; the stamps keep what earlier runs found
+rm -f "$out"/*.status
+
+# THE CLOSED LANE
 # The thread counts are those of the recorded runs, so that the layouts come out the same
-step lane-layout make THREADS=4 lane-final
-verdict lane-signoff signoff run signoff/rfc_lane.toml -j "$threads" --out build/signoff/rfc_lane
-# The top's detailed route is capped at seventeen passes (the router on eight threads),
-# as in the recorded run, and its timing repair swaps flavours only
-step top-layout make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 top-final
-step top-sources scripts/check_sources.sh signoff/rfc_top.toml build/rfc_top/sources.toml
-verdict top-signoff signoff run signoff/rfc_top.toml -j "$threads" --out build/signoff/rfc_top
-step own-checks make -k CHECK_THREADS="$threads" checks
-step crossing-clocks env DATABASE=build/rfc_top/final.odb openroad -no_init -exit scripts/check_crossing_clocks.tcl
+step lane-layout -- make THREADS=4 lane-final
 
-# THE ECO DATABASES
-# The reconstruction point ECO on the closed lane, and the top finished again on its views
-step eco-layout make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 eco-top
-verdict lane-eco-signoff signoff run signoff/rfc_lane_eco.toml -j "$threads" --out build/signoff/rfc_lane_eco
-verdict top-eco-signoff signoff run signoff/rfc_top_eco.toml -j "$threads" --out build/signoff/rfc_top_eco
-step eco-checks make -k CHECK_THREADS="$threads" CHECK_OUT=build/checks_eco \
-    LANE_DB=build/eco/rfc_lane/final.odb LANE_NETLIST=build/eco/rfc_lane/final.v \
-    LANE_SPEF=build/eco/rfc_lane/final.spef LANE_SCAN_REPORT= TOP_DB=build/eco/rfc_top/final.odb \
-    TOP_NETLIST=build/eco/rfc_top/final.v TOP_SPEF=build/eco/rfc_top/final.spef checks
+# Three branches side by side from here: the lane's sign-off, the lane ECO, and the top.
+# The top's router takes eight threads, the lane ECO four and the lane's sign-off three.
+(
+    verdict lane-signoff $(lane_results build/rfc_lane) -- \
+        signoff run signoff/rfc_lane.toml -j 3 --out build/signoff/rfc_lane
+) &
 
+(
+    step lane-eco-layout -- make THREADS=4 eco-lane
+    after lane-signoff
+    verdict lane-eco-signoff $(lane_results build/eco/rfc_lane) -- \
+        signoff run signoff/rfc_lane_eco.toml -j 3 --out build/signoff/rfc_lane_eco
+) &
+
+(
+    # The top's detailed route is capped at seventeen passes, and its timing repair swaps
+    # flavours only
+    step top-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 top-final
+    step top-sources signoff/rfc_top.toml build/rfc_top/sources.toml -- \
+        scripts/check_sources.sh signoff/rfc_top.toml build/rfc_top/sources.toml
+    (
+        verdict top-signoff $(top_results build/rfc_top) $(lane_results build/rfc_lane) -- \
+            signoff run signoff/rfc_top.toml -j 6 --out build/signoff/rfc_top
+    ) &
+    (
+        step own-checks $(top_results build/rfc_top) $(lane_results build/rfc_lane) -- \
+            make -k CHECK_THREADS=4 checks
+        step crossing-clocks build/rfc_top/final.odb -- \
+            env DATABASE=build/rfc_top/final.odb openroad -no_init -exit scripts/check_crossing_clocks.tcl
+    ) &
+
+    # The top finished again on the ECO lane's views
+    after lane-eco-layout
+    step top-eco-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 eco-top
+    wait
+    verdict top-eco-signoff $(top_results build/eco/rfc_top) $(lane_results build/eco/rfc_lane) -- \
+        signoff run signoff/rfc_top_eco.toml -j 6 --out build/signoff/rfc_top_eco &
+    step eco-checks $(top_results build/eco/rfc_top) $(lane_results build/eco/rfc_lane) -- \
+        make -k CHECK_THREADS=4 CHECK_OUT=build/checks_eco \
+        LANE_DB=build/eco/rfc_lane/final.odb LANE_NETLIST=build/eco/rfc_lane/final.v \
+        LANE_SPEF=build/eco/rfc_lane/final.spef LANE_SCAN_REPORT= TOP_DB=build/eco/rfc_top/final.odb \
+        TOP_NETLIST=build/eco/rfc_top/final.v TOP_SPEF=build/eco/rfc_top/final.spef checks
+    wait
+) &
+
+# The four-state run on the RTL
+step four-state -- scripts/xcheck.sh
+wait
+
+# RESULT
 passed=0
 failed=0
-for name in lane-layout lane-signoff top-layout top-sources top-signoff own-checks crossing-clocks eco-layout lane-eco-signoff top-eco-signoff eco-checks; do
+for name in lane-layout lane-signoff lane-eco-layout lane-eco-signoff top-layout top-sources top-signoff \
+    own-checks crossing-clocks top-eco-layout top-eco-signoff eco-checks four-state; do
     if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
         passed=$((passed + 1))
     else
@@ -67,5 +154,7 @@ for name in lane-layout lane-signoff top-layout top-sources top-signoff own-chec
         echo "signoff step $name: FAIL (log $out/$name.log)"
     fi
 done
+echo "signoff: wall time by step, in minutes"
+cat "$out/minutes.txt"
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
