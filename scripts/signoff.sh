@@ -14,7 +14,8 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff-all
 mkdir -p "$out"
-sources=$(git ls-files -s | sha256sum | cut -d' ' -f1)
+# The layout scripts count through the databases they write, and documents not at all
+sources=$(git ls-files -s -- . ':!flow/top' ':!flow/lane' ':!doc' ':!runs' ':!README.md' | sha256sum | cut -d' ' -f1)
 [ -z "$(git status --porcelain --untracked-files=no)" ] || echo "signoff: the checkout has uncommitted changes"
 
 # STEPS
