@@ -175,6 +175,18 @@ dict for {name net} $touched {
 close $handle
 global_route -end_incremental -congestion_report_file $out/reports/eco.congestion.rpt
 
+# Nets that keep their wires route without the tree's non-default rule. Started on a
+# routed database, the router held their pin-access wires on M1 and M2 to the rule's
+# double spacing, where the first route had used the default one at the pins, and
+# flagged 1,648 markers against the rails on 518 untouched clock nets.
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  lappend ruled $net [$net getNonDefaultRule]
+  $net setNonDefaultRule NULL
+}
+puts "eco: [expr {[llength $ruled] / 2}] untouched nets route without their non-default rule"
+
 # ROUTING
 # Started on a routed database, the router can stop on a pin of an untouched net that
 # has no access point (DRT-1231). Such a net loses its wire too and the router starts
@@ -218,6 +230,10 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$violations == 0} break
   repair_antennas -iterations 1 -ratio_margin 30
   route_eco eco_antenna_$round
+}
+
+foreach {net rule} $ruled {
+  $net setNonDefaultRule $rule
 }
 
 # CHECKS
