@@ -29,13 +29,22 @@ step() {
         shift
     done
     shift
+    local file
+    for file in "${inputs[@]}"; do
+        if [ ! -f "$file" ]; then
+            echo "signoff step $name: fail, not run: $file is missing"
+            echo "not run: $file is missing" > "$out/$name.log"
+            echo fail > "$out/$name.status"
+            return
+        fi
+    done
     local hash
     hash=$({
         echo "$sources"
         printf '%s\n' "$*"
         for file in "${inputs[@]}"; do
             printf '%s ' "$file"
-            sha256sum < "$file" 2>/dev/null || echo missing
+            sha256sum < "$file"
         done
     } | sha256sum | cut -d' ' -f1)
     if [ ${#inputs[@]} -gt 0 ] && [ "$(cut -d' ' -f1 "$out/$name.stamp" 2>/dev/null)" = "$hash" ]; then
@@ -79,12 +88,25 @@ after() {
     done
 }
 
+# A step that builds on others runs only where they passed
+passed() {
+    local name
+    for name in "$@"; do
+        [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ] || return 1
+    done
+}
+not_run() {
+    echo "signoff step $1: fail, not run: $2"
+    echo "not run: $2" > "$out/$1.log"
+    echo fail > "$out/$1.status"
+}
+
 # Layout results that a step reads
 lane_results() {
-    ls "$1"/final.odb "$1"/final.gds "$1"/final.v "$1"/final.spef "$1"/synth.v "$1"/rfc_lane_*.lib 2>/dev/null
+    echo "$1"/final.odb "$1"/final.gds "$1"/final.v "$1"/final.spef "$1"/synth.v "$1"/rfc_lane_ss.lib "$1"/rfc_lane_ff.lib
 }
 top_results() {
-    ls "$1"/final.odb "$1"/final.gds "$1"/final.v "$1"/final.spef "$1"/synth.v 2>/dev/null
+    echo "$1"/final.odb "$1"/final.gds "$1"/final.v "$1"/final.spef "$1"/synth.v
 }
 
 # A status belongs to this run only; the stamps keep what earlier runs found
@@ -95,7 +117,8 @@ rm -f "$out"/*.status
 step lane-layout -- make THREADS=4 lane-final
 
 # Three branches side by side from here: the lane's sign-off, the lane ECO, and the top.
-# The top's router takes eight threads, the lane ECO four and the lane's sign-off three.
+# The top's router takes eight threads, the lane ECO four and the lane's sign-off three;
+# the two top sign-offs and their own checks then share the machine.
 (
     verdict lane-signoff $(lane_results build/rfc_lane) -- \
         signoff run signoff/rfc_lane.toml -j 3 --out build/signoff/rfc_lane
@@ -114,25 +137,27 @@ step lane-layout -- make THREADS=4 lane-final
     step top-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 top-final
     step top-sources signoff/rfc_top.toml build/rfc_top/sources.toml -- \
         scripts/check_sources.sh signoff/rfc_top.toml build/rfc_top/sources.toml
-    (
-        verdict top-signoff $(top_results build/rfc_top) $(lane_results build/rfc_lane) -- \
-            signoff run signoff/rfc_top.toml -j 6 --out build/signoff/rfc_top
-    ) &
+    verdict top-signoff $(top_results build/rfc_top) $(lane_results build/rfc_lane) -- \
+        signoff run signoff/rfc_top.toml -j 4 --out build/signoff/rfc_top &
     (
         step own-checks $(top_results build/rfc_top) $(lane_results build/rfc_lane) -- \
-            make -k CHECK_THREADS=4 checks
+            make -k CHECK_THREADS=3 checks
         step crossing-clocks build/rfc_top/final.odb -- \
             env DATABASE=build/rfc_top/final.odb openroad -no_init -exit scripts/check_crossing_clocks.tcl
     ) &
 
-    # The top finished again on the ECO lane's views
+    # The top finished again on the ECO lane's views. Where the top's own layout failed,
+    # make would lay it again here, so the step waits for the next run.
     after lane-eco-layout
-    step top-eco-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 eco-top
-    wait
+    if passed top-layout lane-eco-layout; then
+        step top-eco-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 eco-top
+    else
+        not_run top-eco-layout "the top's layout or the lane ECO failed"
+    fi
     verdict top-eco-signoff $(top_results build/eco/rfc_top) $(lane_results build/eco/rfc_lane) -- \
-        signoff run signoff/rfc_top_eco.toml -j 6 --out build/signoff/rfc_top_eco &
+        signoff run signoff/rfc_top_eco.toml -j 4 --out build/signoff/rfc_top_eco &
     step eco-checks $(top_results build/eco/rfc_top) $(lane_results build/eco/rfc_lane) -- \
-        make -k CHECK_THREADS=4 CHECK_OUT=build/checks_eco \
+        make -k CHECK_THREADS=3 CHECK_OUT=build/checks_eco \
         LANE_DB=build/eco/rfc_lane/final.odb LANE_NETLIST=build/eco/rfc_lane/final.v \
         LANE_SPEF=build/eco/rfc_lane/final.spef LANE_SCAN_REPORT= TOP_DB=build/eco/rfc_top/final.odb \
         TOP_NETLIST=build/eco/rfc_top/final.v TOP_SPEF=build/eco/rfc_top/final.spef checks
