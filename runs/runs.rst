@@ -54,4 +54,11 @@ chains by leaf, groute      top    c57e092             global route     +10.4   
 lane ECO, sign-off          lane   9fc7eaa             final            +139.0    0         +10.2      0         0        n/r             lane-eco.rst
 top on ECO lane, sign-off   top    f4e728f, c492084    final            +9.4      0         +8.4 (SS)  n/a       2        74,455          lane-eco.rst
 interleaved pins, groute    top    1b08185             global route     +9.9      0         +9.9 (SS)  0         n/a      n/r             top-gds.rst
+interleaved pins, routed    top    1b08185             route (stopped)  n/a       n/a       n/a        n/a       3,857    n/r             top-gds.rst
+buffers join the fence      top    1b08185 trial       placement        -0.1      -0.1      +12.1      n/a       n/a      n/r             top-gds.rst
+east strip, groute          top    1b08185 trial       global route     -1,185.1  -104,781  +4.8 (SS)  n/r       n/a      n/r             top-gds.rst
+strip, buffers join fence   top    1b08185 trial       placement        -11.0     -40.4     +12.1      n/a       n/a      n/r             top-gds.rst
+fences off before buffers   top    1b08185 trial       global route     +5.9      0         +11.2      0         n/a      n/r             top-gds.rst
+strip, fences off, groute   top    1b08185 trial       global route     -12.5     -20.2     +6.1 (SS)  0         n/a      n/r             top-gds.rst
+ECO, rule off kept nets     top    08c427b, c492084    route (killed)   n/r       n/r       n/r        n/a       1,232    n/r             top-gds.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================
