@@ -48,23 +48,35 @@ HANDOFF_NOTES_rfc_top := $(HANDOFF_NOTES) \
   "The register arrivals are those of the band registers, from an ideal edge at the clock pins, as in the Liberty views." \
   "The netlist and SPEF hold the lanes as rfc_lane instances, whose own netlist and SPEF are in the rfc_lane folder; the GDS includes the lanes."
 
-# $(1) database folder, $(2) hand-off folder, $(3) views
+# $(1) database folder, $(2) hand-off folder, $(3) views, each as view=source:stage
 define handoff_manifest
-$(call handoff_run,$(1),$(2)) manifest $(2)/manifest.txt -- $(addprefix $(2)/,$(3)) -- \
-  sh -c 'cd $(2) && { \
-    echo "$(notdir $(1)) views from $(1)"; \
+$(call handoff_run,$(1),$(2)) manifest $(2)/manifest.txt -- $(addprefix $(2)/,$(foreach view,$(3),$(firstword $(subst =, ,$(view))))) -- \
+  sh -c 'commit=$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ", with uncommitted changes"); cd $(2) && { \
+    echo "$(notdir $(1)) views from $(1), sources of commit $$commit"; \
     echo; \
-    for view in $(3); do \
-      printf "%-24s %11s  %s\n" $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d" " -f1); \
+    printf "%-24s %11s  %-64s  %s\n" view bytes sha256 "made from, by stage"; \
+    for entry in $(3); do \
+      view=$${entry%%=*}; \
+      source=$${entry#*=}; \
+      how="stage $${source##*:}"; \
+      [ "$${source##*:}" = source ] && how="as committed"; \
+      printf "%-24s %11s  %s  %s, %s\n" $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d" " -f1) $${source%:*} "$$how"; \
     done; \
     echo; \
     printf "%s\n" $(HANDOFF_NOTES_$(notdir $(1))); \
   } > manifest.txt.partial && mv manifest.txt.partial manifest.txt'
 endef
 
-HANDOFF_COMMON = $(1).gds $(1).v $(1).spef $(1)_func.sdc $(1)_shift.sdc
-HANDOFF_VIEWS = $(call HANDOFF_COMMON,$(1)) $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-  $(1)_arrivals.txt
+# Each view with the file it was made from and the stage that made that file
+# $(1) database folder, $(2) level
+HANDOFF_COMMON = $(2).gds=$(1)/final.gds:final $(2).v=$(1)/final.v:final $(2).spef=$(1)/final.spef:final \
+  $(2)_func.sdc=constraints/$(2)_func.sdc:source $(2)_shift.sdc=constraints/$(2)_shift.sdc:source
+HANDOFF_VIEWS_rfc_lane = $(call HANDOFF_COMMON,$(1),rfc_lane) rfc_lane.lef=$(1)/rfc_lane.lef:final \
+  $(foreach corner,$(HANDOFF_CORNERS),rfc_lane_$(corner).lib=$(1)/rfc_lane_$(corner).lib:abstract_$(corner)) \
+  rfc_lane_arrivals.txt=$(1)/reports/final.arrivals.txt:final
+HANDOFF_VIEWS_rfc_top = $(call HANDOFF_COMMON,$(1),rfc_top) rfc_top.lef=$(1)/final.odb:handoff_lef \
+  $(foreach corner,$(HANDOFF_CORNERS),rfc_top_$(corner).lib=$(1)/final.odb:handoff_liberty_$(corner)) \
+  rfc_top_arrivals.txt=$(1)/final.odb:handoff_liberty
 
 # Layout, netlist, parasitics and constraints come as they are for both levels.
 # $(1) database folder, $(2) hand-off folder, $(3) level
@@ -85,7 +97,7 @@ $(call handoff_copy,$(1),$(2),liberty_ss,$(1)/rfc_lane_ss.lib,rfc_lane_ss.lib)
 $(call handoff_copy,$(1),$(2),liberty_ff,$(1)/rfc_lane_ff.lib,rfc_lane_ff.lib)
 $(call handoff_copy,$(1),$(2),liberty_tt,$(1)/rfc_lane_tt.lib,rfc_lane_tt.lib)
 $(call handoff_copy,$(1),$(2),arrivals,$(1)/reports/final.arrivals.txt,rfc_lane_arrivals.txt)
-$(call handoff_manifest,$(1),$(2),$(call HANDOFF_VIEWS,rfc_lane))
+$(call handoff_manifest,$(1),$(2),$(call HANDOFF_VIEWS_rfc_lane,$(1)))
 
 endef
 
@@ -106,7 +118,7 @@ done
 $(call handoff_run,$(1),$(2)) arrivals $(2)/rfc_top_arrivals.txt -- \
   $(foreach corner,$(HANDOFF_CORNERS),$(2)/reports/arrivals_$(corner).txt) -- \
   sh -c 'cat $(foreach corner,$(HANDOFF_CORNERS),$(2)/reports/arrivals_$(corner).txt) > $(2)/rfc_top_arrivals.txt'
-$(call handoff_manifest,$(1),$(2),$(call HANDOFF_VIEWS,rfc_top))
+$(call handoff_manifest,$(1),$(2),$(call HANDOFF_VIEWS_rfc_top,$(1)))
 
 endef
 
