@@ -258,6 +258,85 @@ foreach inst [$block getInsts] {
     error "repair: $name cannot take $master in the routed copy"
   }
 }
+
+# SUPPLY STACKS AT THE ROUTER'S LAST MARKERS
+# The grid's M2 to M7 via stacks stand on every rail under every M7 strap, and their M3
+# pads cross fourteen M3 tracks. Where the router left a signal wire against such a pad
+# (its last markers are all of this kind), the stack goes; the rail keeps a stack under
+# every other strap.
+proc remove_marked_stacks {block report} {
+  set units [$block getDbUnitsPerMicron]
+  set bucket [expr {$units * 2}]
+  set long [expr {$units * 2}]
+  set stacks [dict create]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getDX] > $long || [$box getDY] > $long} continue
+        set key "$name [expr {([$box xMin] + [$box xMax]) / 2 / $bucket}] [expr {([$box yMin] + [$box yMax]) / 2 / $bucket}]"
+        dict lappend stacks $key $box
+      }
+    }
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pattern {srcs: ([^\n]*)\n\s*bbox = \( ?([\d.]+), ([\d.]+) ?\) - \( ?([\d.]+), ([\d.]+) ?\) on Layer (\S+)}
+  set markers 0
+  set hits 0
+  set removed {}
+  foreach {all sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+    incr markers
+    if {![regexp {net:(VDD|VSS)( |$)} $sources -> name]} continue
+    set margin [expr {round(0.04 * $units)}]
+    set mx0 [expr {round($x0 * $units) - $margin}]
+    set my0 [expr {round($y0 * $units) - $margin}]
+    set mx1 [expr {round($x1 * $units) + $margin}]
+    set my1 [expr {round($y1 * $units) + $margin}]
+    set cx [expr {($mx0 + $mx1) / 2 / $bucket}]
+    set cy [expr {($my0 + $my1) / 2 / $bucket}]
+    set near {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "$name [expr {$cx + $dx}] [expr {$cy + $dy}]"
+        if {[dict exists $stacks $key]} {
+          lappend near $key
+        }
+      }
+    }
+    set hit ""
+    foreach key $near {
+      foreach box [dict get $stacks $key] {
+        if {![$box isVia] || [$box xMax] < $mx0 || [$box xMin] > $mx1 || [$box yMax] < $my0 || [$box yMin] > $my1} continue
+        set hit $box
+        break
+      }
+      if {$hit ne ""} break
+    }
+    if {$hit eq ""} continue
+    incr hits
+    set hx0 [$hit xMin]
+    set hx1 [$hit xMax]
+    set hy [expr {([$hit yMin] + [$hit yMax]) / 2}]
+    foreach key $near {
+      set kept {}
+      foreach box [dict get $stacks $key] {
+        set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set by [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$bx >= $hx0 && $bx <= $hx1 && abs($by - $hy) <= $margin} {
+          lappend removed [format "%s %.3f %.3f" $name [expr {$bx / double($units)}] [expr {$by / double($units)}]]
+          odb::dbSBox_destroy $box
+        } else {
+          lappend kept $box
+        }
+      }
+      dict set stacks $key $kept
+    }
+  }
+  puts "supply stacks: $hits stacks ([llength $removed] shapes) removed at the router's $markers last markers"
+}
+remove_marked_stacks $routed_block $out/reports/route.drc.rpt
+
 odb::write_db $routed $out/repair.odb
 write_verilog $out/repair.v
 

@@ -74,7 +74,7 @@ top-route: top-groute
 
 top-repair: top-route
 	$(TOP_RUN) repair $(TOP_OUT)/repair.odb -- flow/top/repair.tcl flow/top/names.tcl $(TOP_COMMON) $(TOP_SDC) \
-	  $(TOP_LANE_VIEWS) $(TOP_OUT)/route.odb -- $(OPENROAD) flow/top/repair.tcl
+	  $(TOP_LANE_VIEWS) $(TOP_OUT)/route.odb $(TOP_OUT)/reports/route.drc.rpt -- $(OPENROAD) flow/top/repair.tcl
 
 # The routed picture is kept with the run records. FINAL_FROM=route takes the routed
 # database without the ECO's flavour swaps.
