@@ -132,9 +132,10 @@ step lane-layout -- make THREADS=4 lane-final
 ) &
 
 (
-    # The top's detailed route is capped at seventeen passes, and its timing repair swaps
-    # flavours only
-    step top-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 top-final
+    # The top's detailed route is capped at eleven passes: its markers stood still from the
+    # ninth, and in the twelfth the router grew to 36 GB and the machine stopped it. Its
+    # timing repair swaps flavours only.
+    step top-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=10 top-final
     step top-sources signoff/rfc_top.toml build/rfc_top/sources.toml -- \
         scripts/check_sources.sh signoff/rfc_top.toml build/rfc_top/sources.toml
     verdict top-signoff $(top_results build/rfc_top) $(lane_results build/rfc_lane) -- \
@@ -150,7 +151,7 @@ step lane-layout -- make THREADS=4 lane-final
     # make would lay it again here, so the step waits for the next run.
     after lane-eco-layout
     if passed top-layout lane-eco-layout; then
-        step top-eco-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=16 eco-top
+        step top-eco-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=10 eco-top
     else
         not_run top-eco-layout "the top's layout or the lane ECO failed"
     fi
