@@ -4,7 +4,7 @@ Trimline-RFC is the reference-frame recompression engine of a video decoder chip
 
 ![Routed engine: eight lanes over the band (top of commit c492084, record "Crowded corners spread, repaired by flavour swaps")](runs/rfc_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and the sign-off command has run in full on both. The lane passes every check but the mutant bar (SIGNOFF OPEN), whose two decisive survivors only an internal check can see, which the command's bench rules bar; the project's activity build stands in and catches them. The top of record (commit c492084) meets setup and hold at both corners and in both modes, IR, clocks, power and the bench, and reads SIGNOFF OPEN on the unfinished corner of its detailed route (66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 pins over the slew limit and the lane's open verdict. The top flow at this commit (c57e092 and later) cuts the hold cells at global route from 8,685 to 3,168 and routes the clock spine on M6 and M7, but its detailed route has not been run to the end. The reconstruction point ECO is laid into the lane (1.08% of its cells changed) and its sign-off is open on the same mutant bar only. The RTL is frozen at commit 4ecd613.
+The design is **not signed off**, and release 1.0 has not been cut. The lane passes every sign-off check but the mutant bar (SIGNOFF OPEN), whose two decisive survivors only an internal check can see, which the command's bench rules bar; the project's activity build stands in and catches them. A clean `make signoff` (commit 84e2211, resumed at 15efbc0) has rebuilt the lane byte for byte and signed off the lane and the ECO lane (both OPEN on the mutant bar only), but its top route was stopped twice by the kernel's out-of-memory handler and was running again when this session closed (runs/signoff-run.rst). Until it finishes, the top's sign-off figures are those of the top of record (commit c492084): setup and hold met at both corners and in both modes, IR, clocks, power and the bench, and SIGNOFF OPEN on the unfinished south-east corner of its route (66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 pins over the slew limit and the lane's verdict. The current flow's route clears that corner: 120 markers after the fourth pass against 798, and 39 from the eighth, all M3 signal wires against the pads of the grid's via stacks, which the repair stage now removes. The reconstruction point ECO is laid into the lane (1.08% of its cells changed) and its sign-off is open on the same mutant bar only. The RTL is frozen at commit 4ecd613.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Each figure names the commit of the sources and the run it comes from. Figures f
 | compress throughput | at least 7.9 blocks a cycle | 8.00 | bench `test=workload`, top sign-off |
 | decompress throughput | at least 7.9 blocks a cycle | 8.00 | same run |
 | tile-hit latency | at most 10 cycles | 9 | same run |
-| lane setup, 1.0 GHz | no negative slack | +138.8 ps at SS, +272.7 ps at FF (extracted; SRAM paths are estimates) | lane sign-off on the flow of commit de7b2e5, runs/lane-clock-budgets.rst |
+| lane setup, 1.0 GHz | no negative slack | +138.8 ps at SS, +272.7 ps at FF (extracted; SRAM paths are estimates) | lane sign-off on the flow of commit de7b2e5, runs/lane-clock-budgets.rst; the clean run at commit 84e2211 rebuilt the same lane and read the same slack |
 | lane hold | no negative slack | +10.3 ps at FF, +32.7 ps at SS | same lane run |
 | lane clock insertion | at most 350 ps | 243 ps at SS (sign-off); 234.7 to 308.3 ps to every flop and SRAM at SS, own script | same lane run; scripts/clock_tree_check.tcl |
 | skew | at most 100 ps | lane 73.6 ps at SS to every flop and SRAM (own script); top 56.4 ps, port registers 29.3 ps (sign-off); flat from the top's clock pin 99.7 ps at SS and 66.8 ps at FF in both modes | lane run; top sign-off; scripts/clock_tree_check.tcl |
@@ -26,7 +26,7 @@ Each figure names the commit of the sources and the run it comes from. Figures f
 | lane DRC | no violation | 0 | lane run |
 | top setup, 1.0 GHz | no negative slack | +9.4 ps at SS (both modes); flat +9.4 ps at SS | top sign-off; scripts/flat_timing.tcl |
 | top hold | no negative slack | +8.4 ps at SS, +8.7 ps at FF; flat **-0.3 ps at SS** on one endpoint (`scan_in[4]` into a scan input), +7.3 ps at FF | same |
-| top routing | no overflow, no DRC | global route 0 overflow; detailed route 85 router markers after eleven passes; sign-off **66 rule markers and 47 shorts**, 61 of the router's 85 at the south-east corner; **2 DRC markers** (M4 spacing, same corner) in the 216 sampled windows; **4 LVS shorts** | top sign-off, runs/top-gds.rst |
+| top routing | no overflow, no DRC | top of record: global route 0 overflow; detailed route 85 router markers after eleven passes; sign-off **66 rule markers and 47 shorts**, 61 of the router's 85 at the south-east corner; **2 DRC markers** (M4 spacing, same corner) in the 216 sampled windows; **4 LVS shorts**. Current flow: 0 overflow; router markers 18,463, 4,085, 3,740, 361, 120, then **39** from the eighth pass (M3 wires against the grid's via-stack pads); not yet signed off | top sign-off, runs/top-gds.rst; clean run at commit 84e2211, runs/signoff-run.rst |
 | slew and capacitance | the kit's limits | **8 pins over the slew limit at SS** (up to 0.41 ns against 0.32), 2 at TT, 1 at FF; capacitance passes | top sign-off |
 | lane port budgets in eight contexts | hold | all 8 contexts pass at SS and FF | scripts/lane_budgets.tcl |
 | SLVT share | at most 32% of cells | 7.69% of the cells of the top and eight lanes | scripts/slvt_share.tcl |
@@ -36,10 +36,11 @@ Each figure names the commit of the sources and the run it comes from. Figures f
 | top die | | 535.410 x 191.430 um (102,493.5 um2) | top sign-off |
 | lane scan | four chains, shift simulation | 707, 708, 707 and 708 flops, all pass | scripts/scan_shift.sh on the lane's final netlist |
 | top scan | 17 chains, shift simulation | 2,025 to 2,029 flops in chains 0 to 15, 248 in chain 16, all pass | scripts/scan_shift.sh on the final netlists |
-| mutants | sign-off bars | top passes (27 of 30, 15 of 20); lane **25 of 30, open** (the activity build, an own check, 27 of 30 and 19 of 20) | top sign-off; runs/mutants.rst |
-| hold cells at the top | fewer than 4,000 (plan of the closure work) | 8,685 at global route (commit c492084); 3,168 at global route with the chains stitched by clock leaf (commit c57e092, not yet routed to the end) | runs/top-gds.rst, "Hold cells by cause" |
+| mutants | sign-off bars | top passes (27 of 30, 15 of 20); lane **25 of 30, open** (the activity build, an own check, 27 of 30 and 19 of 20) | top sign-off; clean run's lane sign-off; runs/mutants.rst |
+| release bars | nothing open | `signoff run --release`: rfc_lane and rfc_lane_eco **SIGNOFF FAIL** on mutants only; the two top configurations not yet run | clean run's lane databases, runs/signoff-run.rst |
+| hold cells at the top | fewer than 4,000 (plan of the closure work) | 8,685 at global route (commit c492084); 3,317 at global route on the current flow (ports 1,470, shift only 982, other 865; 35,351 placed cells) | runs/top-gds.rst, "Hold cells by cause"; clean run at commit 84e2211 |
 | ECO instances | under 2% of the lane's cells | 158 added, 35 changed, 53 removed: 1.08% (own count), 1.18% (sign-off) | `make eco-lane` at commit 9fc7eaa, runs/lane-eco.rst |
-| ECO lane | sign-off at the frozen limits | SIGNOFF OPEN, 28 checks pass, open on mutants (25 of 30); setup +139.0 ps, hold +10.2 ps; equivalent to the patched RTL | `signoff run signoff/rfc_lane_eco.toml -j 3 --record`, runs/lane-eco.rst |
+| ECO lane | sign-off at the frozen limits | SIGNOFF OPEN, 29 checks pass, open on mutants (25 of 30); setup +139.0 ps, hold +10.2 ps; equivalent to the patched RTL | clean run at commit 84e2211 (`make signoff`, step lane-eco-signoff), runs/signoff-run.rst; runs/lane-eco.rst |
 | ECO own checks | as for the closed database | flat setup +9.4 ps, hold +0.3 ps at SS (+6.9 ps at FF); **flat skew 100.2 ps at SS** (66.7 ps at FF); lane budgets pass in all 8 contexts at SS and FF; lane scan 4 chains pass (707 to 709 flops), top scan 17 chains pass; SLVT 7.67% | `make checks` with the ECO databases (the top of record finished on the ECO lane's views) |
 | reconstruction stage slack | at least 100 ps at SS | 408.1 ps closed, 324.4 ps ECO (estimates: SRAM read on the typical-only view) | `make eco-lane-slack` |
 | coverage | 90% of lines and branches | top 99.9% and 99.2%, lane 100% and 97.9% | top and lane sign-off |
@@ -70,11 +71,11 @@ Required tools, all on the project's machine: the installed `signoff` command (t
 ## Status
 
 - The RTL is frozen at commit 4ecd613 (doc/plan.rst, section "RTL freeze"); the misses below call for no RTL change.
-- The lane, on the flow of commit de7b2e5, passes every sign-off check but the mutant bar: 25 of 30 caught, 26 needed. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The plan now specifies the lane's SRAM enables and gated clock edges, and the testbench's activity build (a CI step) checks them and catches both. The row in `signoff/pending` starts with `tool:`.
-- The top of record is that of commit c492084, on that lane: SIGNOFF OPEN on the south-east corner of its route (85 router markers after eleven passes; 66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 slew pins and the lane's verdict. Flat hold misses by 0.3 ps on one scan input.
-- The top flow at commit c57e092 restitches the band's scan chains by clock leaf after the tree (hold cells at global route 8,685 to 3,168, placed cells 40,303 to 34,998), routes the clock spine on M6 and M7 only, limits wires to 150 um in the electrical repairs and adds 10 ps of hold margin on the south and scan inputs; it also kept a 4 um placement keep-out at the east edge. Its global route has no overflow, +10.4 ps of setup and -3.8 ps of hold at SS on one functional path. Its detailed route converged more slowly than the top of record's (1,956 markers after the fifth pass against 798, 1,812 of them in the lower east end, where the keep-out moved the knot west rather than dissolving it) and was stopped unfinished, so `make` at this commit does not rebuild the top of record: its figures come from the flow of commit c492084 (runs/top-gds.rst, "Detailed route of commit c57e092, stopped"). The keep-out is gone since; the read and write data pins now take turns over the east edge, which leaves 10,881 pins in the lower 20 um of the east end against 13,485, with no overflow and +9.9 ps of setup and hold at global route. That flow has not been routed in detail.
-- A post-route ECO stage that resizes and buffers (`make top-eco`) clears the 8 slew pins and the flat hold miss on the top of record, but its incremental route left 2,588 markers after one pass; it is not part of the flow yet (runs/top-gds.rst).
-- The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). The ECO lane reads SIGNOFF OPEN on the mutant bar only. Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
-- `make handoff` writes every level's GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDCs with a manifest; doc/integration.rst covers what chip integration needs.
-- `make signoff` (now with the ECO databases) has not been run end to end from a clean checkout; its steps were run one by one on this checkout's builds.
-- CI (`.ci/run` on a clean clone of commit 488a710, with an empty HOME): 9 steps passed, 0 failed.
+- The lane, on the flow of commit de7b2e5, passes every sign-off check but the mutant bar: 25 of 30 caught, 26 needed. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The plan specifies the lane's SRAM enables and gated clock edges, and the testbench's activity build (a CI step) checks them and catches both. The row in `signoff/pending` starts with `tool:`, so the lane and the ECO lane stay SIGNOFF OPEN, and their `--release` runs FAIL, for this reason alone.
+- The top of record is that of commit c492084, on that lane: SIGNOFF OPEN on the south-east corner of its route, 8 slew pins and the lane's verdict, with flat hold 0.3 ps short on one scan input (runs/top-gds.rst).
+- The current top flow (commit 1b08185 and later) restitches the band's scan chains by clock leaf, routes the clock spine on M6 and M7, limits wires to 150 um in the electrical repairs and lets the read and write data pins take turns over the east edge. In the clean run its detailed route cleared the south-east corner (120 markers after the fourth pass, 17 of them in the east 35 um, against 798 and 670) and stood at 39 from the eighth pass, every one an M3 signal wire against the pad of a grid via stack. The repair stage now removes the stacks that those markers touch (37 stacks for 39 markers; the supplies stay connected). Rows beside lane 7 for the AXI pins and fences taken off before the port buffers were judged at global route and not taken into the flow (runs/top-gds.rst).
+- The post-route ECO stage (`make top-eco`) clears the 8 slew pins and the flat hold miss on the top of record; with the tree's non-default rule taken off kept nets, its first routing pass leaves 1,232 markers against 2,588, but its later passes have not been run to the end, so it is not part of the flow.
+- The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
+- `make handoff` writes every level's GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDCs with a manifest that names each view's source file, stage and commit; doc/integration.rst covers what chip integration needs. It has not been run on the clean run's databases.
+- `make signoff` runs the lane's sign-off, the lane ECO and the top side by side, skips a step whose inputs are missing, and resumes a stopped run from its stamps. Its clean run is not finished; the release waits for it.
+- CI (`.ci/run` on a clean clone of commit 15efbc0, with an empty HOME): 9 steps passed, 0 failed.
