@@ -6,9 +6,9 @@ Clean sign-off run
 beside it for the lock. The script runs the lane's sign-off, the lane ECO and
 the top's layout side by side after the lane's layout, and keeps a stamp for
 every step, so a stopped run resumes where it stopped. The run did not reach
-its end in this session: the top's detailed route was stopped twice by the
-kernel's out-of-memory handler, and the third start of the route was still
-running when the session closed.
+its end: the top's detailed route was stopped twice by the kernel's
+out-of-memory handler, and the run was resumed a second time (the route's third
+start), which had not finished when this record was written.
 
 Steps
 -----
@@ -117,6 +117,9 @@ Not run
 
 - The top's and the top ECO's sign-off, the own checks (flat timing and skew
   with the closed and the ECO lane, budgets in eight contexts, scan shift, SLVT)
-  and ``make handoff`` on this run's databases: they wait for the route.
+  and the top's hand-off views: they wait for the route. ``make handoff`` has
+  run for the two lane folders only (``HANDOFF_DATABASES="build/rfc_lane
+  build/eco/rfc_lane"``, in the clean checkout at commit 15efbc0, whose lane flow
+  is that of 84e2211); its manifests list each view's source file and stage.
 - The ECO stage's route with the non-default rule off kept nets, past its first
   pass (1,232 markers; run record "Top to GDS").
