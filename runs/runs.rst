@@ -63,6 +63,7 @@ strip, fences off, groute   top    1b08185 trial       global route     -12.5   
 ECO, rule off kept nets     top    08c427b, c492084    route (killed)   n/r       n/r       n/r        n/a       1,232    n/r             top-gds.rst
 clean run, lane sign-off    lane   84e2211 (de7b2e5)   final            +138.8    0         +10.3      0         0        n/r             signoff-run.rst
 clean run, lane ECO         lane   84e2211 (9fc7eaa)   final            +139.0    0         +10.2      0         0        n/r             signoff-run.rst
-clean run, top route        top    84e2211             route (killed)   n/a       n/a       n/a        n/a       39       n/r             signoff-run.rst
+clean run, top route        top    15efbc0             route            +9.5      0         +3.1       n/a       39       n/r             signoff-run.rst
+clean run, top repair       top    15efbc0             repair           +9.5      0         +8.1       n/a       n/r      n/r             signoff-run.rst
 strip, fences off, routed   top    1b08185 trial       route (stopped)  n/a       n/a       n/a        n/a       4,056    n/r             top-gds.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -83,13 +83,20 @@ stacks (``VIA23_1_7_80_80``, 0.52 um wide, under every M7 strap on every rail),
 most beside the lanes' pin rows (y = 30 to 40 um at x = 401.8 and 466.6 um,
 under lanes 6 and 7) and at the east edge.
 
+The third start (commit 15efbc0, eleven passes) repeated the same markers pass
+for pass and ended at 39 after 128 minutes (the first 20 beside CI). On its
+extracted parasitics the routed top reads setup +9.5 ps and hold +9.6 ps at SS,
+setup +189.1 ps and hold +3.1 ps at FF. The repair stage's flavour swaps then
+took hold at FF to +8.1 ps (setup +9.5 ps at SS, hold +9.9 ps at SS).
+
 The repair stage now removes each via stack that one of the router's last
-markers touches (commit a47e921). On the pass-8 markers and the global-route
-database it found 37 stacks for the 39 markers and removed their 248 shapes
+markers touches (commit a47e921). On the routed database it removed 37 stacks
+(248 shapes) at the 39 markers. Tried first on the pass-8 markers and the
+global-route database, it also found 37 stacks and removed 248 shapes
 (vias and M5 and M6 pads), and the supply check then read every shape of VDD
 and VSS connected. Each rail keeps its stacks under every other strap, 10.8 um
-apart. That stage has not yet run on a routed database, and the sign-off's
-routing, DRC and LVS checks have not yet seen its result.
+apart. The sign-off's routing, DRC and LVS checks have not yet seen its result: the
+final stage was running when this record was written.
 
 The release bars
 ----------------

@@ -4,7 +4,7 @@ Trimline-RFC is the reference-frame recompression engine of a video decoder chip
 
 ![Routed engine: eight lanes over the band (top of commit c492084, record "Crowded corners spread, repaired by flavour swaps")](runs/rfc_top_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been cut. The lane passes every sign-off check but the mutant bar (SIGNOFF OPEN), whose two decisive survivors only an internal check can see, which the command's bench rules bar; the project's activity build stands in and catches them. A clean `make signoff` (commit 84e2211, resumed at 15efbc0) has rebuilt the lane byte for byte and signed off the lane and the ECO lane (both OPEN on the mutant bar only), but its top route was stopped twice by the kernel's out-of-memory handler and was running again when this session closed (runs/signoff-run.rst). Until it finishes, the top's sign-off figures are those of the top of record (commit c492084): setup and hold met at both corners and in both modes, IR, clocks, power and the bench, and SIGNOFF OPEN on the unfinished south-east corner of its route (66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 pins over the slew limit and the lane's verdict. The current flow's route clears that corner: 120 markers after the fourth pass against 798, and 39 from the eighth, all M3 signal wires against the pads of the grid's via stacks, which the repair stage now removes. The reconstruction point ECO is laid into the lane (1.08% of its cells changed) and its sign-off is open on the same mutant bar only. The RTL is frozen at commit 4ecd613.
+The design is **not signed off**, and release 1.0 has not been cut. The lane passes every sign-off check but the mutant bar (SIGNOFF OPEN), whose two decisive survivors only an internal check can see, which the command's bench rules bar; the project's activity build stands in and catches them. A clean `make signoff` (commit 84e2211, resumed at 15efbc0) has rebuilt the lane byte for byte and signed off the lane and the ECO lane (both OPEN on the mutant bar only), but its top route was stopped twice by the kernel's out-of-memory handler; its third start routed the top (39 markers, setup +9.5 ps at SS, hold +8.1 ps at FF after repair), and the top's final stage and sign-offs had not run when this was written (runs/signoff-run.rst). Until it finishes, the top's sign-off figures are those of the top of record (commit c492084): setup and hold met at both corners and in both modes, IR, clocks, power and the bench, and SIGNOFF OPEN on the unfinished south-east corner of its route (66 rule markers and 47 shorts, 2 DRC markers, 4 LVS shorts), 8 pins over the slew limit and the lane's verdict. The current flow's route clears that corner: 120 markers after the fourth pass against 798, and 39 from the eighth, all M3 signal wires against the pads of the grid's via stacks, which the repair stage now removes. The reconstruction point ECO is laid into the lane (1.08% of its cells changed) and its sign-off is open on the same mutant bar only. The RTL is frozen at commit 4ecd613.
 
 ## Targets and results
 
