@@ -357,6 +357,8 @@ set delay_cell BUFx4_ASAP7_75t_L
 set delay_step 22.0
 set tolerance 6.0
 set delays 0
+set lane_step $delay_step
+set lane_added 0
 for {set pass 0} {$pass < 6} {incr pass} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -377,6 +379,22 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if {$mean eq "" || $mean >= $target - $tolerance} continue
     lassign $group iterms pins
     set count [expr {max(1, int(($target - $mean) / $delay_step))}]
+    # The lanes hold most of the engine's registers, so their error moves the flat
+    # reference and every lane's budgets. A buffer ahead of a lane pin adds about 28 ps,
+    # not 22, so they never take more buffers than fit below the target, and the last
+    # only when they stand more than half their own measured step short.
+    if {$pins eq "lanes"} {
+      if {$lane_added} {
+        set lane_step [expr {($mean - $lane_before) / $lane_added}]
+      }
+      set count [expr {int(($target - $mean) / $lane_step)}]
+      if {$count == 0 && $target - $mean > $lane_step / 2.0} {
+        set count 1
+      }
+      set lane_before $mean
+      set lane_added $count
+      if {$count == 0} continue
+    }
     foreach iterm $iterms {
       lassign [$iterm getAvgXY] found x y
       for {set step 0} {$step < $count} {incr step} {
@@ -391,6 +409,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   puts [format "balance pass %d: target %.1f ps, %d groups from %.1f to %.1f ps, %d delay buffers added" $pass $target \
     [llength $groups] [tcl::mathfunc::min {*}[lsearch -all -inline -not -exact $means ""]] \
     [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $means ""]] $added]
+  puts [format "balance pass %d: lanes' registers at %.1f ps" $pass [lindex $means end]]
   if {!$added} break
 }
 connect_supplies
