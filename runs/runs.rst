@@ -88,4 +88,8 @@ release 1.1 run, lane       lane   a533657             final            +138.5  
 release 1.1 run, lane ECO   lane   a533657             final            +139.1    0         +11.3      n/a       0        n/r             signoff-run.rst
 release 1.1 run, top        top    d8e9d08             final            +2.8      0         +9.6       n/a       0        74,028          signoff-run.rst
 release 1.1 run, top ECO    top    d8e9d08 (a533657)   final            +2.8      0         +9.6       n/a       0        74,028          signoff-run.rst
+release bars, rfc_top       top    d8e9d08 (df5dfed)   final            +2.8      0         +9.6       n/a       0        74,028          signoff-run.rst
+release bars, rfc_top_eco   top    d8e9d08 (df5dfed)   final            +2.8      0         +9.6       n/a       0        74,028          signoff-run.rst
+lanes below target, tree    top    c7f0d15             clock tree       +15.4     0         +4.1 flow  n/a       n/a      n/r             top-route-1.1.rst
+lanes below target          top    c7f0d15             global route     -1.7      -1.7      +12.7      0         n/a      74,030          top-route-1.1.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -394,7 +394,21 @@ rfc_lane_eco      SIGNOFF FAIL, 29 passed; failed: mutants; not applicable:
                   antenna, rebuilt, levels, faults
 ================  ============================================================
 
-The tops' ``--release`` runs were not run: their sign-offs ended at 21:54 and
-22:03, and each release run takes about an hour more. ``make handoff`` on the four
-database folders wrote the views; they were not read back as release 1.0's
-were.
+The tops' ``--release`` runs followed on the same databases at commit df5dfed,
+side by side at ``-j 3`` each, in folders of their own
+(``build/signoff/rfc_top_release`` and ``build/signoff/rfc_top_eco_release``),
+while the third route attempt ran beside them. Each took 65 minutes, nearly all in
+``drc`` (3,903 s):
+
+================  ============================================================
+configuration     printed
+================  ============================================================
+rfc_top           SIGNOFF FAIL rfc_top (not signed off): 29 passed; failed:
+                  levels; not applicable: frozen, antenna, rebuilt, faults
+rfc_top_eco       SIGNOFF FAIL rfc_top_eco (not signed off): 29 passed; failed:
+                  levels; not applicable: frozen, antenna, rebuilt, faults
+================  ============================================================
+
+Each fails on ``levels`` alone, which follows its lane's open mutant row. ``make
+handoff`` on the four database folders wrote the views; they were not read back
+as release 1.0's were.
