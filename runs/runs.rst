@@ -92,4 +92,6 @@ release bars, rfc_top       top    d8e9d08 (df5dfed)   final            +2.8    
 release bars, rfc_top_eco   top    d8e9d08 (df5dfed)   final            +2.8      0         +9.6       n/a       0        74,028          signoff-run.rst
 lanes below target, tree    top    c7f0d15             clock tree       +15.4     0         +4.1 flow  n/a       n/a      n/r             top-route-1.1.rst
 lanes below target          top    c7f0d15             global route     -1.7      -1.7      +12.7      0         n/a      74,030          top-route-1.1.rst
+lanes below target, routed  top    c7f0d15             route            +5.1      0         +7.6 flow  n/a       1        n/r             top-route-1.1.rst
+lanes below target, repair  top    c7f0d15             repair           +7.6      0         +10.4      n/a       0        n/r             top-route-1.1.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -188,3 +188,98 @@ markers``), so the grid stays whole. Its flavour swaps changed 2 cells:
 
 These are the flow's figures on the router's extraction, with the flow's own
 10 ps added to the core inputs' hold.
+
+Third attempt: the lanes kept below the target
+----------------------------------------------
+
+The route of d8e9d08 left two own checks short: flat setup at SS (-6.9 ps)
+and one lane input's minimum budget in lane 1's context at FF (9.5 ps against
+10). Both are timed against the lanes' registers, which stood 11 ps past the
+band's mean at the tree stage (467.4 against 456.5 ps). The tree log of the
+third attempt, which prints the lanes' mean after each balance pass, shows how
+they got there:
+
+::
+
+  balance pass 0: target 450.5 ps, 221 groups from 315.2 to 450.5 ps, 411 delay buffers added
+  balance pass 0: lanes' registers at 412.1 ps
+  balance pass 1: target 450.5 ps, 221 groups from 413.6 to 449.0 ps, 213 delay buffers added
+  balance pass 1: lanes' registers at 443.1 ps
+
+The lanes start 38.4 ps under the target. The first buffer ahead of each lane
+pin adds 31.0 ps, not the loop's nominal 22 ps, and left them 7.4 ps under,
+just past the 6 ps tolerance. The old rule then added a second buffer, which
+added 24.3 ps more and put them 16.9 ps past the target. The lanes now take
+only as many buffers as fit below the target at their own measured step, and
+a last one only when they stand more than half that step short (commit
+c7f0d15). The band's groups keep the old rule, so the band's tree is the same
+as before: its tap means agree to 0.1 ps, and only the eight second lane
+buffers are gone.
+
+=================================  ================  ================
+figure                             d8e9d08           c7f0d15
+=================================  ================  ================
+lane pins at SS, CTS               240.9 to 243.3    216.1 to 218.7
+lanes' registers at SS, CTS        467.4             443.1
+band register mean at SS, CTS      456.5             456.5
+delay buffers                      656               648
+hold buffers, tree stage           2,264             2,264
+hold buffers, global route         1,012 + 70        1,050 + 51
+global route setup (flow)          +5.8 ps           -1.7 ps
+global route hold (flow)           +14.1 ps          +12.7 ps
+global route, SDC alone            +9.5 / +13.1 ps   +4.2 / +12.7 ps
+tag registers' clock slew, SS      57.6 ps           61.1 ps
+overflow                           0                 0
+design area                        74,028 um2        74,030 um2
+=================================  ================  ================
+
+The flow's global route miss (-1.7 ps, one endpoint) is the path from
+``axi_wready`` to the write engine's ``buffer_count[2]_reg``. Its input
+reference (``entry_tag[1231]_reg`` at 483.9 ps) and its capture clock are the
+band's, which this change leaves as they were; the path's own cells changed
+with the tree stage's repair. We routed it, since the repair stage's flavour
+swaps had taken the last route from +0.9 to +2.3 ps.
+
+The route ran in a clean clone on eight threads with ``ROUTE_ITERATIONS=10``,
+the command of the sign-off script's top-layout step. Beside it ran the last
+layout's two release-bar runs (three threads each) for its first 40 minutes,
+CI at low priority for at most 43 minutes, and the lane's and the ECO lane's
+sign-offs (three threads each) for 25 minutes:
+
+====  ===========  ===========  ===========  ====================  =======
+pass  release 1.0  d8e9d08      c7f0d15      memory, c7f0d15 end   minutes
+====  ===========  ===========  ===========  ====================  =======
+0     18,463       14,823       15,481       11.4 GB               24
+1     4,085        2,864        3,191        12.4 GB               37
+2     3,740        2,036        2,188        12.4 GB               29
+3     361          242          316          12.2 GB               23
+4     120          97           89           11.7 GB               14
+5     60           65           56           11.7 GB               28
+6     43           45           35           11.7 GB               19
+7     53           2            27           11.5 GB               12
+8     39           2            27           11.5 GB               9
+9     39           0            2            11.7 GB               25
+10    n/a          n/a          1            11.7 GB               0
+====  ===========  ===========  ===========  ====================  =======
+
+The stage took 220 minutes (pin access and extraction included), with a peak
+of 14.6 GB from the second pass on. After the third pass 209 of the 316
+markers lay in the tile directory, 47 at the east edge and 39 at the west end
+of lane 7's pin rows. After the ninth, 16 lay at the west end of lane 7's pin
+rows (x = 460 to 470 um, y = 30 to 40 um), 14 of them between VDD or VSS and a
+slice signal, and 10 in the directory between the gated clock nets and the
+enables of entries 60 and 63. The route ended after the eleventh pass with one
+marker, an M4 short between VDD and ``gen_slice[7].u_slice.cmp_block[4]`` at
+x = 466.4 um, y = 35.9 um, at the west end of lane 7's pin rows, the spot where
+both earlier tops left their last markers.
+
+The repair stage took the stack at that marker away (``supply stacks: 1 stacks
+(7 shapes) removed at the router's 1 last markers``) and swapped 2 cells
+between flavours:
+
+::
+
+  route ss: setup WNS 5.1 ps, hold WNS 31.1 ps
+  route ff: setup WNS 181.3 ps, hold WNS 7.6 ps
+  repair ss: setup WNS 7.6 ps, hold WNS 31.1 ps
+  repair ff: setup WNS 181.3 ps, hold WNS 10.4 ps
