@@ -9,14 +9,12 @@ row over a band of shared logic and is built for 1.0 GHz at SS (0.63 V,
 100 C). Ports, registers and behaviour are specified in Trimline-RFC interface,
 and the floorplan and clocking in Trimline-RFC plan.
 
-The engine is not signed off. The views in this note are those of the
-release 1.1 run of ``make signoff``: the top laid from the sources of commit
-d8e9d08 on the lane of release 1.0's sources, with views written by ``make
-handoff`` at commit df5dfed (manifests in runs/handoff-manifest-1.1.txt). The
-same databases are behind the targets table of the project summary (section
-"Targets and results"). Release 1.1 is not cut yet, and release 1.0's views are
-described in this note as it stood at commit 15ab416. The items still open are
-listed at the end.
+The engine is not signed off. The views in this note are those of release
+1.1: the top laid from the sources of commit c7f0d15 on the lane of release
+1.0's sources, with views written by ``make handoff`` at commit c03f1ed
+(manifests in runs/handoff-manifest-1.1.txt). The same databases are behind the
+targets table of the project summary (section "Targets and results"). The items
+still open are listed at the end.
 
 Ports
 -----
@@ -74,9 +72,9 @@ its SPEF in the OpenROAD runs that write the Liberty views:
 ======  ======  =========  =========  ========  =========
 clock   corner  registers  earliest   mean      latest
 ======  ======  =========  =========  ========  =========
-clk     SS      9,807      400.8 ps   423.8 ps  447.3 ps
-clk     TT      9,807      306.5 ps   322.5 ps  345.1 ps
-clk     FF      9,807      250.8 ps   264.5 ps  288.0 ps
+clk     SS      9,807      402.8 ps   420.6 ps  447.2 ps
+clk     TT      9,807      305.7 ps   318.9 ps  341.4 ps
+clk     FF      9,807      249.4 ps   260.6 ps  281.9 ps
 hclk    SS      248        94.0 ps    99.0 ps   103.8 ps
 hclk    TT      248        70.3 ps    75.1 ps   79.2 ps
 hclk    FF      248        57.0 ps    61.7 ps   65.4 ps
@@ -84,28 +82,28 @@ hclk    FF      248        57.0 ps    61.7 ps   65.4 ps
 
 Deblocking and motion compensation register the same buses, and their budgets
 count from the mean. Their capture and launch registers must therefore be
-clocked at the mean arrival, 423.8 ps after the edge at our ``clk`` pin at SS
-and 264.5 ps at FF, on top of whatever the chip's tree adds ahead of the pin.
+clocked at the mean arrival, 420.6 ps after the edge at our ``clk`` pin at SS
+and 260.6 ps at FF, on top of whatever the chip's tree adds ahead of the pin.
 An offset from the mean comes straight off the 400 ps and 450 ps budgets.
 
 The limits are 595 ps from the pin to any flop or SRAM and 100 ps of skew across
 both levels. The targets table gives these figures for the engine, from the
 top's sign-off and the project's own checks on the same layout (run record
-"Clean sign-off run", section "Release 1.1 run"):
+"Clean sign-off run", section "Release 1.1 layout"):
 
 ==========================================  ==============================  ============
 item                                        figure                          source
 ==========================================  ==============================  ============
-insertion to the band's registers, mean     440.2 ps at SS                  sign-off
-skew among the top's own registers          46.6 ps                         sign-off
-skew among the port registers               22.7 ps                         sign-off
-insertion to every flop and SRAM, flat      466.5 to 554.9 ps at SS         clock check
-skew across both levels, flat               88.4 ps at SS, 45.9 ps at FF    clock check
+insertion to the band's registers, mean     436.7 ps at SS                  sign-off
+skew among the top's own registers          44.3 ps                         sign-off
+skew among the port registers               17.3 ps                         sign-off
+insertion to every flop and SRAM, flat      441.2 to 520.1 ps at SS         clock check
+skew across both levels, flat               78.9 ps at SS, 50.5 ps at FF    clock check
 ==========================================  ==============================  ============
 
-The lanes' clock pins lie at 241.7 to 248.2 ps at SS. Their registers stand
-about 11 ps past the band's mean, which costs flat setup 6.9 ps at two
-clock-gate enables behind ``axi_wready`` (open items).
+The lanes' clock pins lie at 209.3 to 213.5 ps at SS. The tree's balance loop
+gives them no more delay buffers than fit below its target, so their registers
+stand about 13 ps ahead of the band's mean at the tree stage, not past it.
 
 Sign-off drives ``clk`` through the SDC's ``BUFx4_ASAP7_75t_R``, so its
 insertion includes that cell. The flat figures are from
@@ -129,9 +127,9 @@ lane ports                                     dir    outside max  outside min  
 
 The lane's SDC drives its inputs with a ``BUFx4_ASAP7_75t_R`` and loads each
 output with 10 fF. ``scripts/lane_budgets.tcl`` found the budgets held in all
-eight placed contexts at SS on the routed top, and in seven at FF. In lane 1's
-context two inputs miss the 10 ps minimum at FF (``tb_data[21]`` at 9.5 ps,
-``tb_data[9]`` at 10.0 ps).
+eight placed contexts at SS and at FF on the routed top, with the ECO lanes
+too. The closest is the 10 ps minimum on the inputs at FF, with 24.8 ps in lane
+1's context (``tb_data[21]``).
 
 The lane's ``rfc_lane_arrivals.txt`` comes from its final stage. It counts from
 an edge at the SDC's driving cell, whose delay the top's own buffer takes over in
@@ -149,7 +147,7 @@ With the four SRAM clock pins the lane's insertion spans 233.2 to 308.0 ps at
 SS against its 350 ps limit (targets table), a spread of 74.8 ps. The lane's
 clock pin loads the top's tree with 7.30 fF at SS. The top balances its band
 registers to the lanes' mean, and on the routed top the lanes' clock pins lie
-within 6.5 ps of each other at SS (241.7 to 248.2 ps).
+within 4.2 ps of each other at SS (209.3 to 213.5 ps).
 
 Power
 -----
@@ -260,16 +258,17 @@ notes on how they were made. The kit has one extraction rules file
 ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. Without that file, the budgets
 can be set against the mean from the arrivals file instead.
 
-We read the views of release 1.0 back as follows. The views of the release 1.1
-run were not read back yet.
+We read the views of release 1.1 back as follows, as we had read release
+1.0's.
 
 - The netlists, SPEF and GDS are the files that the sign-off and the own
   checks read (equal sha256), so their timing is that of the targets table.
   The ECO top's netlist equals the closed top's, since the ECO changes only
   the lanes.
 - LEF, read for its outline and pins. Both tops give 535.410 x 191.430 um
-  with 1,809 signal pins and their supplies on M9, both lanes 58.050 x
-  145.260 um with 300 signal pins and their supplies on M6.
+  with 1,809 signal pins and their supplies on M9. The lane views are those of
+  release 1.0's lane sources, 58.050 x 145.260 um with 300 signal pins and
+  their supplies on M6, read so for release 1.0.
 - Liberty, the six views of the two tops and the SS views of the two lanes
   read into OpenSTA, each with its one cell.
 - GDS, opened in KLayout. Each top has one top cell with eight ``rfc_lane``
@@ -311,16 +310,9 @@ Each stands in ``signoff/pending`` with its figure, unless noted.
   testbench's activity build checks and catches but the sign-off bench may not
   look at; three change no output (run record "Mutant survivors"). The top's
   ``levels`` check stays open with it.
-- Flat setup at SS: -6.9 ps (TNS -8.6 ps) from ``axi_wready`` to the enables of
-  two copies of the W buffer's beat clock gate, -6.7 ps with the ECO lanes.
-  The flat port budgets count from the mean of every register, and the lanes'
-  registers stand about 11 ps past the band's, left so by the tree's balance
-  loop. The top's own sign-off, from the band's registers, passes.
-- Lane port budgets in context: lane 1 misses the 10 ps minimum input budget at
-  FF by 0.5 ps (0.7 ps with the ECO lanes), on the same offset.
 - The reconstruction point ECO is built (``make eco-lane``, ``make eco-top``):
   the ECO lane is OPEN on the same mutant bar, and the top on it carries the
-  closed top's open items above, with a flat skew of 89.2 ps at SS. With the
+  closed top's open item above, with a flat skew of 79.5 ps at SS. With the
   bit set, decoded samples sit half a step higher on average, since the encoder
   already rounds (Trimline-RFC plan, section "Reconstruction point ECO").
 - Release 1.0's top does not rebuild to its layout (run record "The top's

@@ -94,4 +94,8 @@ lanes below target, tree    top    c7f0d15             clock tree       +15.4   
 lanes below target          top    c7f0d15             global route     -1.7      -1.7      +12.7      0         n/a      74,030          top-route-1.1.rst
 lanes below target, routed  top    c7f0d15             route            +5.1      0         +7.6 flow  n/a       1        n/r             top-route-1.1.rst
 lanes below target, repair  top    c7f0d15             repair           +7.6      0         +10.4      n/a       0        n/r             top-route-1.1.rst
+release 1.1, rfc_lane       lane   c03f1ed (a533657)   final            +138.5    0         +11.2      n/a       0        n/r             signoff-run.rst
+release 1.1, rfc_lane_eco   lane   c03f1ed (a533657)   final            +139.1    0         +11.3      n/a       0        n/r             signoff-run.rst
+release 1.1, rfc_top        top    c7f0d15             final            +7.7      0         +10.4      n/a       0        74,030          signoff-run.rst
+release 1.1, rfc_top_eco    top    c7f0d15 (a533657)   final            +7.7      0         +10.4      n/a       0        74,030          signoff-run.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -412,3 +412,101 @@ rfc_top_eco       SIGNOFF FAIL rfc_top_eco (not signed off): 29 passed; failed:
 Each fails on ``levels`` alone, which follows its lane's open mutant row. ``make
 handoff`` on the four database folders wrote the views; they were not read back
 as release 1.0's were.
+
+Release 1.1 layout
+------------------
+
+The own checks of the release 1.1 run missed on flat setup and on one lane
+input's budget, both from the lanes' registers standing past the band's mean.
+The tree's balance loop was changed for the lanes alone (commit c7f0d15,
+runs/top-route-1.1.rst, section "Third attempt"), and the top was laid again
+from its tree on.
+
+The layout was made in a clean clone (commit c7f0d15, later c03f1ed, which
+changes only run records) with ``build/`` linked to a new folder outside the
+checkout. The lane's databases and the top's stages up to placement were
+copied from the release 1.1 run. Their stamps held, since their inputs and
+commands are the same, and ``make THREADS=4 ROUTE_THREADS=8
+ROUTE_ITERATIONS=10 top-final``, the command of the sign-off script's
+top-layout step, ran the tree, global route, route, repair and final stages.
+
+The script itself was not started. The pending list had changed since its
+lane steps' stamps, so it would have run the lane's and the ECO lane's
+sign-offs again ahead of the two top sign-offs, and the run would have ended
+past the session. Its steps were run instead with its own commands, side by
+side as it runs them, the lanes' sign-offs while the top routed:
+
+=====================  ============  ===========  =====================================================
+step                   start (UTC)   minutes      result
+=====================  ============  ===========  =====================================================
+top tree, global route 22:54         14           pass, commit c7f0d15 (lanes kept below the target)
+top route, repair,     23:10         232          pass: route 220 minutes to 1 marker, repair took the
+final                                             stack at it away, final 172 s
+lane-signoff           01:06         21           SIGNOFF OPEN, 28 checks pass, open on mutants only
+lane-eco-signoff       01:06         28           SIGNOFF OPEN, 29 checks pass, open on mutants only
+top-sources            03:03         0            pass
+top-signoff            03:03         54           SIGNOFF OPEN, 29 checks pass, open: levels (the
+                                                  lane's verdict); setup +7.7 ps, hold +10.4 ps
+top-eco-layout         03:03         3            pass
+top-eco-signoff        03:06         62           SIGNOFF OPEN, 29 checks pass, open: levels; setup
+                                                  +7.7 ps, hold +10.4 ps, 221.3 mW, IR 1.656%
+own-checks             03:03         66           pass (crossing-clocks after it: pass)
+eco-checks             03:06         64           pass
+=====================  ============  ===========  =====================================================
+
+The top passes routing (0 markers, no open, no short), LVS (no short, no
+open) and DRC (0 violations in the 216 sampled windows), setup +7.7 ps at SS
+and +181.5 ps at FF, hold +31.1 ps at SS and +10.4 ps at FF, clock latency
+436.7 ps, skew 44.3 ps among its registers and 17.3 ps among its port
+registers, clock slew 54.6 ps at TT, static IR 1.65% VDD and 1.46% VSS with
+the one stack gone, 220.8 mW at TT, 35,897 placed cells, and its mutants (27
+of 30). The record check passed against ``runs/signoff.csv`` without a new
+record. The lanes' sign-offs give the figures and the open mutant row of the
+release 1.1 run again (25 of 30 caught on both).
+
+Own checks of the release 1.1 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ============================  ============================
+check                                      closed                        ECO lanes
+=========================================  ============================  ============================
+flat skew, functional, SS                  78.9 ps (441.2 to 520.1 ps)   79.5 ps (441.4 to 520.9 ps)
+flat skew, functional, FF                  50.5 ps                       50.4 ps
+flat skew, shift, SS and FF                78.9 ps, 50.3 ps              79.5 ps, 50.3 ps
+lane insertion, SS                         233.2 to 308.0 ps (74.8 ps)   the same
+lane clock pins in the top, SS             209.3 to 213.5 ps             209.1 to 213.3 ps
+flat setup, functional, SS                 +17.4 ps                      +17.0 ps
+flat setup, functional, FF                 +185.7 ps                     +185.5 ps
+flat hold, functional, SS and FF           +24.4 ps, +6.9 ps             +24.6 ps, +7.0 ps
+flat timing, shift                         pass (hold +10.4 ps at FF)    pass (hold +10.4 ps at FF)
+lane budgets in 8 contexts, SS             pass                          pass
+lane budgets in 8 contexts, FF             pass (lane 1: 24.8 ps         pass
+                                           against 10)
+SLVT share                                 7.89%                         7.86%
+lane scan, four chains                     pass (707 to 708 flops)       pass (707 to 709 flops)
+top scan, 17 chains                        pass (2,025 to 2,029, 248)    pass (2,025 to 2,031, 248)
+=========================================  ============================  ============================
+
+Against the layout before, flat setup moved from -6.9 to +17.4 ps and the flat
+skew from 88.4 to 78.9 ps, since the lanes' registers no longer stand past the
+band's. Flat hold at FF fell from +9.6 to +6.9 ps; its path was not read.
+
+Hand-off and release bars of the release 1.1 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` on the four database folders rewrote the tops' views (the
+lanes' stamps held, so their views and manifests are those of the release 1.1
+run). The manifests are in runs/handoff-manifest-1.1.txt. We read the views
+back: the tops' netlists, SPEF and GDS equal the files that the sign-offs and
+the own checks read (sha256), and the ECO top's netlist equals the closed
+top's; each top LEF gives 535.41 x 191.43 um with 1,811 pins (1,809 signals and
+the two supplies); each of the six top Liberty views and the lanes' SS views
+reads into OpenSTA with its one cell; each top GDS has one top cell with eight
+``rfc_lane`` instances and the two SRAMs as empty cells.
+
+The lanes' ``--release`` runs are those of the release 1.1 run, on the same
+lane databases (section "Release bars and hand-off" above). The tops'
+``--release`` runs were not run on this layout: they take about an hour each,
+and the layout's sign-offs ended 30 minutes before the session's landing time.
+On the layout before they failed on ``levels`` alone, which follows the lanes'
+open mutant row.

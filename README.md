@@ -2,13 +2,13 @@
 
 Trimline-RFC is the reference-frame recompression engine of a video decoder chip. Deblocked 4x2 blocks of 8-bit samples are coded at a fixed 2:1 ratio into 32-bit words on their way to memory, and motion compensation reads them back through a tile buffer that decodes on the fly. The engine is eight hardened codec lanes (`rfc_lane`, each a compressor, a decompressor, two 256x64 staging SRAMs and two 128x64 tile-buffer SRAMs) in a row over a band of shared logic (`rfc_top`: deblocking distributor, write engine, tile manager, pixel merge, AHB-Lite register port, AXI4 256-bit read and write ports). It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Routed engine: eight lanes over the band (the top of commit d8e9d08, routed in the release 1.1 run of make signoff)](runs/rfc_top_routed.png)
+![Routed engine: eight lanes over the band (the top of commit c7f0d15, routed for release 1.1)](runs/rfc_top_routed.png)
 
-Release 1.0 is commit 15ab416 (section "Release 1.0"). Release 1.1 is not cut yet. Its `make signoff` run (runs/signoff-run.rst, section "Release 1.1 run") built the top of commit d8e9d08, whose route ended with no marker and whose grid is whole, and its flat skew is 88.4 ps at SS against 100 ps. The design is **not signed off**: the lane and the ECO lane are SIGNOFF OPEN on the mutant bar only (`tool:` row), and the top is SIGNOFF OPEN with 29 checks passing, open only on `levels`, which follows the lane's verdict; routing, LVS, DRC, setup, hold, clocks, IR and the record pass. The ECO top is SIGNOFF OPEN the same way, on the ECO lane's verdict. The own checks fail on flat setup at SS (-6.9 ps) and on one lane input's budget in lane 1's context at FF (0.5 ps), both listed in `signoff/pending`. The tops' `--release` runs have not been run. The RTL is frozen at commit 4ecd613.
+Release 1.1 is cut from the records of this layout (section "Release 1.1"), and release 1.0 is commit 15ab416 (section "Release 1.0"). The design is **not signed off**. The lane and the ECO lane are SIGNOFF OPEN on the mutant bar only (`tool:` row). The top and the ECO top are SIGNOFF OPEN with 29 checks passing, open only on `levels`, which follows the lane's verdict; routing, LVS, DRC, setup, hold, clocks, IR and the record pass. Every own check passes, among them flat skew (78.9 ps at SS, 79.5 ps with the ECO lanes), flat setup (+17.4 ps at SS) and the lane port budgets in all eight contexts. The RTL is frozen at commit 4ecd613.
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run of `make signoff`: the lane and the ECO lane from its steps lane-signoff and lane-eco-signoff (commit a533657, whose lane sources are those of release 1.0), the top and the ECO top laid from the sources of commit d8e9d08, with "top sign-off" and "ECO top sign-off" the runs of `signoff run` on those databases at commit 50fe08a (see runs/signoff-run.rst for why they ran alone), and "own checks" `make checks` on the same layouts (steps own-checks and eco-checks). Figures before routing rest on estimated wire parasitics. Every figure that includes an SRAM path or the lanes' views rests on the SRAMs' typical-only Liberty and is an estimate.
+Every figure below comes from the release 1.1 layout (runs/signoff-run.rst, section "Release 1.1 layout"). The lane and the ECO lane are the databases of the release 1.1 run's lane-final step, from release 1.0's lane sources, signed off again at commit c03f1ed. The top and the ECO top were laid from the sources of commit c7f0d15 in a clean clone, with "top sign-off" and "ECO top sign-off" the runs of `signoff run` on them at commit c03f1ed, and "own checks" `make checks` on the same layouts. Figures before routing rest on estimated wire parasitics. Every figure that includes an SRAM path or the lanes' views rests on the SRAMs' typical-only Liberty and is an estimate.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -18,31 +18,46 @@ Every figure below comes from the release 1.1 run of `make signoff`: the lane an
 | lane setup, 1.0 GHz | no negative slack | +138.5 ps at SS, +274.7 ps at FF (extracted; SRAM paths are estimates) | lane sign-off |
 | lane hold | no negative slack | +11.2 ps at FF, +32.4 ps at SS | lane sign-off |
 | lane clock insertion | at most 350 ps | 240.5 ps mean register arrival at SS (sign-off); 233.2 to 308.0 ps to every flop and SRAM at SS | lane sign-off; own checks |
-| skew | at most 100 ps | lane 74.8 ps at SS to every flop and SRAM (own checks), 39.6 ps (sign-off); top's own registers 46.6 ps, port registers 22.7 ps (sign-off); flat from the top's clock pin 88.4 ps at SS in functional mode, 88.7 ps in shift mode, 45.9 ps at FF | lane and top sign-off; own checks |
-| insertion from the top pin | at most 595 ps | 466.5 to 554.9 ps flat at SS to every flop and SRAM; 440.2 ps mean to the band's registers (sign-off) | own checks; top sign-off |
+| skew | at most 100 ps | lane 74.8 ps at SS to every flop and SRAM (own checks), 39.6 ps (sign-off); top's own registers 44.3 ps, port registers 17.3 ps (sign-off); flat from the top's clock pin 78.9 ps at SS in both modes, 50.5 ps at FF | lane and top sign-off; own checks |
+| insertion from the top pin | at most 595 ps | 441.2 to 520.1 ps flat at SS to every flop and SRAM; 436.7 ps mean to the band's registers (sign-off) | own checks; top sign-off |
 | lane static IR drop | at most 0.5% | 0.496% (worst rail; estimate: SRAM power from the typical-only views) | lane sign-off |
-| top static IR drop | at most 2.5% | 1.65% VDD, 1.46% VSS at the 336 bump points, with the grid whole (estimate: the lanes' power from their views); release 1.0's routed database read the same before its repair removed 37 stacks | top sign-off |
-| power | | 220.8 mW at TT on the workload, 202.9 mW of it in the lanes' views (estimate); 221.4 mW with the ECO lanes | top and ECO top sign-off |
+| top static IR drop | at most 2.5% | 1.65% VDD, 1.46% VSS at the 336 bump points, one grid via stack taken away at the router's last marker (estimate: the lanes' power from their views) | top sign-off |
+| power | | 220.8 mW at TT on the workload, 202.9 mW of it in the lanes' views (estimate); 221.3 mW with the ECO lanes | top and ECO top sign-off |
 | lane DRC and LVS | no violation | 0 and 0 | lane sign-off |
-| top setup, 1.0 GHz | no negative slack | +2.8 ps at SS (both modes pass; shift +752.1 ps), +175.6 ps at FF; flat **-6.9 ps at SS** (TNS -8.6 ps, two clock-gate enables behind `axi_wready`), +169.2 ps at FF | top sign-off; own checks (flat timing) |
-| top hold | no negative slack | +25.9 ps at SS, +9.6 ps at FF; flat +31.4 ps at SS, +9.6 ps at FF | same |
-| top routing | no overflow, no DRC | global route 0 overflow; router 0 markers after ten passes, no via stack removed; sign-off routing 0 markers, LVS 0 shorts, DRC 0 violations in the 216 sampled windows | runs/top-route-1.1.rst; top sign-off |
-| slew and capacitance | the kit's limits | pass at SS, TT and FF in both modes (13 of 13 items); clock slew 54.5 ps at TT against 60 | top sign-off |
-| lane port budgets in eight contexts | hold | all 8 contexts pass at SS; at FF lane 1 misses by **0.5 ps** on one input (`tb_data[21]`, 9.5 ps against the 10 ps minimum; `tb_data[9]` at 10.0 ps) | own checks |
+| top setup, 1.0 GHz | no negative slack | +7.7 ps at SS (both modes pass; shift +742.5 ps), +181.5 ps at FF; flat +17.4 ps at SS, +185.7 ps at FF | top sign-off; own checks (flat timing) |
+| top hold | no negative slack | +31.1 ps at SS, +10.4 ps at FF; flat +24.4 ps at SS, +6.9 ps at FF | same |
+| top routing | no overflow, no DRC | global route 0 overflow; router 1 marker after eleven passes, its via stack taken away by the repair stage; sign-off routing 0 markers, LVS 0 shorts, DRC 0 violations in the 216 sampled windows | runs/top-route-1.1.rst; top sign-off |
+| slew and capacitance | the kit's limits | pass at SS, TT and FF in both modes; clock slew 54.6 ps at TT against 60 | top sign-off |
+| lane port budgets in eight contexts | hold | all 8 contexts pass at SS and FF, with both lanes; closest the 10 ps input minimum at FF, 24.8 ps in lane 1's context (`tb_data[21]`) | own checks |
 | SLVT share | at most 32% of cells | 7.89% of the cells of the top and eight lanes (7.86% with the ECO lanes) | own checks |
 | lane cells | 26,000 planned | 14,241 at synthesis, 17,847 placed | lane sign-off |
-| top cells | 14,000 planned | 24,714 at synthesis, 35,881 placed | top sign-off |
+| top cells | 14,000 planned | 24,714 at synthesis, 35,897 placed | top sign-off |
 | lane outline | 1:2.5 at 54% | 58.050 x 145.260 um (8,432.3 um2) at 54.0% | lane sign-off |
 | top die | | 535.410 x 191.430 um (102,493.5 um2) | top sign-off |
 | lane scan | four chains, shift simulation | 707, 708, 707 and 708 flops, all pass | own checks |
 | top scan | 17 chains, shift simulation | 2,025 to 2,029 flops in chains 0 to 15, 248 in chain 16, all pass | own checks |
-| mutants | sign-off bars | top passes (27 of 30, control 15 of 20); lane **25 of 30, open** (8 more proved equivalent) | top and lane sign-off; runs/mutants.rst |
+| mutants | sign-off bars | top passes (27 of 30); lane **25 of 30, open** (8 more proved equivalent) | top and lane sign-off; runs/mutants.rst |
 | coverage | 90% of lines and branches | top 99.9% and 99.2%, lane 100% and 97.9% | top and lane sign-off |
 | ECO instances | under 2% of the lane's cells | 158 added, 53 removed: 1.18% (sign-off) | ECO lane sign-off; runs/lane-eco.rst |
 | ECO lane | sign-off at the frozen limits | SIGNOFF OPEN, 29 checks pass, open on mutants (25 of 30); setup +139.1 ps, hold +11.3 ps; equivalent to the patched RTL | ECO lane sign-off |
-| ECO top | sign-off at the frozen limits | SIGNOFF OPEN, 29 checks pass, open only on `levels` (the ECO lane's verdict); setup +2.8 ps, hold +9.6 ps; routing, LVS and DRC clean | ECO top sign-off |
-| ECO own checks | as for the closed database | flat setup **-6.7 ps at SS** (TNS -8.1 ps, the same two enables), hold +31.4 ps at SS; flat skew 89.2 ps at SS (46.2 ps at FF); lane port budgets pass at SS, at FF lane 1 misses by 0.7 ps (`tb_data[21]` at 9.3 ps); lane scan 4 chains (707 to 709 flops) pass; top scan 17 chains (2,025 to 2,031 flops) pass | own checks on the ECO databases |
+| ECO top | sign-off at the frozen limits | SIGNOFF OPEN, 29 checks pass, open only on `levels` (the ECO lane's verdict); setup +7.7 ps, hold +10.4 ps; routing, LVS and DRC clean | ECO top sign-off |
+| ECO own checks | as for the closed database | flat setup +17.0 ps at SS, hold +24.6 ps at SS and +7.0 ps at FF; flat skew 79.5 ps at SS (50.4 ps at FF); lane port budgets pass in all 8 contexts at SS and FF; lane scan 4 chains pass; top scan 17 chains (2,025 to 2,031 flops) pass | own checks on the ECO databases |
 | reconstruction stage slack | at least 100 ps at SS | 408.1 ps closed, 324.4 ps ECO (estimates: SRAM read on the typical-only view; release 1.0's lane, whose sources the lane of this run shares) | `make eco-lane-slack`, runs/lane-eco.rst |
+
+## Release 1.1
+
+Release 1.1 is the commit that carries these records. Its layouts and records are those of the table above; the views were written by `make handoff` on the four database folders (manifests in runs/handoff-manifest-1.1.txt) and read back (doc/integration.rst, section "Hand-off views").
+
+| configuration | sign-off | `signoff run --release` |
+| --- | --- | --- |
+| `rfc_lane` | SIGNOFF OPEN: 28 passed; open: mutants | SIGNOFF FAIL: 28 passed; failed: mutants |
+| `rfc_lane_eco` | SIGNOFF OPEN: 29 passed; open: mutants | SIGNOFF FAIL: 29 passed; failed: mutants |
+| `rfc_top` | SIGNOFF OPEN: 29 passed; open: levels | not run on this layout; SIGNOFF FAIL, 29 passed, failed: levels on the layout before (commit d8e9d08) |
+| `rfc_top_eco` | SIGNOFF OPEN: 29 passed; open: levels | not run on this layout; the same on the layout before |
+
+The lanes' release runs were made on the same lane databases in the release 1.1 run. The tops' release runs on this layout did not fit in the session, and each would fail on `levels` alone for as long as the lanes' mutant row is open.
+
+What changed since release 1.0 is listed below, under "Since release 1.0". Its open items are the lanes' mutant rows (`signoff/pending`), which keep every configuration from SIGNOFF PASS. The top's route ended at one marker, which the repair stage, the flow's scripted last step, cleared by taking one grid via stack away.
 
 ## Release 1.0
 
@@ -61,17 +76,21 @@ Release 1.0 does not rebuild to its layout. A clean `make signoff` of commit 15a
 
 ## Since release 1.0
 
+The changes of release 1.1, with the reasons for them:
+
+
 - The top's synthesis sorts the module after each `splitnets` (runs/top-synth-order.rst), so the same sources give one netlist in every run: 24,714 top cells at synthesis against release 1.0's 24,226 (commit 7895bb7). A fifth run, in a fourth checkout, gave the same file.
 - The clock tree's balance loop delays the eight lanes' clock pins as one group, by the same number of buffers each (commit c74f082), and a clock gate that keeps part of its registers moves to them before the band's taps are assigned (commit ea6873c). With both, the lane pins at CTS lie within 4.8 ps at SS (216.1 to 220.9 ps), against 34.2 ps on release 1.0's top (runs/top-after-release.rst).
 - The repair stage's search for the supply stacks at the router's last markers takes a hit only on a stack's own vias, not on the strap's M7 to M8 via above three stacks, which hid the release's two routing markers and its LVS short (commit c74f082). Tried on a copy of release 1.0's routed database; the release 1.1 route left no marker, so the stage had no stack to take.
-- The lane's and the ECO lane's mutant checks were run again with signoff 1.6d: the same 25 of 30 and the same survivors, so their `tool:` rows stay (runs/mutants.rst).
+- The lane's and the ECO lane's mutant checks were run again with signoff 1.6d, last at commit c03f1ed on the release 1.1 layout's sources: the same 25 of 30 and the same survivors, so their `tool:` rows stay (runs/mutants.rst).
 - The global route stage repairs hold a second time on the incremental route's own parasitics. Its first repair left one skid register at -1.5 ps of hold at FF once the changed nets were routed; on a copy, the second pass took the stage's hold from -9.3 to +15.0 ps (the flow's figure, with its extra 10 ps on the core inputs) and kept setup at +0.6 ps (commit 07717e9).
 - The route of the top built from these sources (commit ea6873c) was stopped in its sixth pass at 1,425 markers. 1,250 of them lay in two columns of the tile directory at the band's centre, where the tree stage had cut each of the directory's 64 entry gates at the boundary between lanes 2 and 3 and put 128 gates, their trees and delay buffers at 90 to 99% cell density. A gate whose registers span less than a lane pitch is now cut by count only (commit a533657, kept in d8e9d08), and the directory's densest bin after the tree fell from 99% to 92% (runs/top-route-1.1.rst).
 - The grid's M2 to M7 via stacks take two cuts across the M7 strap in place of seven, so their M3 pads cross four tracks, not fourteen (commit a533657). The router's last markers on both earlier tops lay against those pads under the lanes' first pins and at the east edge.
 - The route writes its marker report after every pass (commit a533657).
+- The tree's balance loop gives the lanes' pins no more delay buffers than fit below the target, at the lanes' own measured step (commit c7f0d15). A buffer ahead of a lane pin adds 24 to 31 ps, not the loop's nominal 22 ps, and the old rule's second buffer had put the lanes' registers 16.9 ps past the target and 11 ps past the band's mean, which cost flat setup and one lane input's budget at FF. The lane pins at CTS now lie at 216.1 to 218.7 ps at SS, and the band's tree is unchanged (runs/top-route-1.1.rst, section "Third attempt").
 - Tried and not kept, with their figures in runs/top-route-1.1.rst: stacks left out under the lanes' pins (the static drop in the slice strip rose about fivefold), gates without trees (225 ps of clock slew at the tag registers against 60 ps), and gates put back after the tree (the balance target rose by 80 ps).
 
-The top of commit d8e9d08 routed to no marker after ten passes (14,823 / 2,864 / 2,036 / 242 after the first four, against the release's 18,463 / 4,085 / 3,740 / 361), and the repair stage removed no stack, so the grid is whole (runs/top-route-1.1.rst).
+The top of commit d8e9d08 routed to no marker after ten passes (14,823 / 2,864 / 2,036 / 242 after the first four, against the release's 18,463 / 4,085 / 3,740 / 361), with the grid whole, but its flat setup (-6.9 ps) and one lane budget at FF missed. The top of commit c7f0d15, the third route attempt, gave 15,481 / 3,191 / 2,188 / 316 and ended after eleven passes at one marker, at the west end of lane 7's pin rows where every top so far left its last ones; the repair stage took the VDD stack there away (runs/top-route-1.1.rst). Its release bars are those of the table in section "Release 1.1".
 
 ## Running
 
@@ -103,7 +122,7 @@ The make targets that rebuild each result: `make lane-final` (lane to GDS and vi
 
 - The RTL is frozen at commit 4ecd613 (doc/plan.rst, section "RTL freeze"); the misses below call for no RTL change.
 - The lane passes every sign-off check but the mutant bar. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The testbench's activity build (a CI step) checks the lane's SRAM enables and gated clock edges and catches both. The row starts with `tool:`, so the lane and the ECO lane stay SIGNOFF OPEN, and their `--release` runs FAIL, for this reason alone.
-- The top of commit d8e9d08 routes with no marker and keeps its grid whole, and its flat skew (88.4 ps at SS) is within 100 ps. Two own checks miss on it: flat setup at SS (-6.9 ps, two clock-gate enables behind `axi_wready`) and one lane input's hold-side budget in lane 1's context at FF (0.5 ps). Both are timed against the lanes' registers, which stand 11 ps past the band's mean: the tree's balance loop adds at least one 22 ps buffer to a group 6 ps or more below its target, and the eight lanes, 8 ps below it, went 14 ps past it (pending rows `flat_setup`, `lane_budgets_in_context` and their `_eco` rows).
+- The top of commit c7f0d15 routes to one marker, which the repair stage clears by taking one grid via stack away, and every own check passes on it: flat skew 78.9 ps at SS, flat setup +17.4 ps, flat hold +6.9 ps at FF, and the lane port budgets in all eight contexts. The top's release bars were not run on this layout.
 - The post-route ECO stage (`make top-eco`) is not part of the release: the slew and flat hold misses it was written for now pass without it, and its route's later passes have not been run to the end.
 - The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
-- CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c83f1a4 (19 minutes), which holds every flow change of the release 1.1 run; the commits after it change only documents, the pending list and the sign-off record. Earlier, CI passed on c298d5f (release 1.0's records), 7895bb7 and 87ef175.
+- CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c7f0d15, which holds every flow change of release 1.1; the commits after it change only documents, the pending list and run records. Earlier, CI passed on c83f1a4, 05f046d, c298d5f (release 1.0's records), 7895bb7 and 87ef175.
