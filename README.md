@@ -4,7 +4,7 @@ Trimline-RFC is the reference-frame recompression engine of a video decoder chip
 
 ![Routed engine: eight lanes over the band (the top of commit c7f0d15, routed for release 1.1)](runs/rfc_top_routed.png)
 
-Release 1.1 is cut from the records of this layout (section "Release 1.1"), and release 1.0 is commit 15ab416 (section "Release 1.0"). The design is **not signed off**. The lane and the ECO lane are SIGNOFF OPEN on the mutant bar only (`tool:` row). The top and the ECO top are SIGNOFF OPEN with 29 checks passing, open only on `levels`, which follows the lane's verdict; routing, LVS, DRC, setup, hold, clocks, IR and the record pass. Every own check passes, among them flat skew (78.9 ps at SS, 79.5 ps with the ECO lanes), flat setup (+17.4 ps at SS) and the lane port budgets in all eight contexts. The RTL is frozen at commit 4ecd613.
+Release 1.1 is commit b96e2c4 (section "Release 1.1"), and release 1.0 is commit 15ab416 (section "Release 1.0"). The design is **not signed off**. The lane and the ECO lane are SIGNOFF OPEN on the mutant bar only (`tool:` row). The top and the ECO top are SIGNOFF OPEN with 29 checks passing, open only on `levels`, which follows the lane's verdict; routing, LVS, DRC, setup, hold, clocks, IR and the record pass. Every own check passes, among them flat skew (78.9 ps at SS, 79.5 ps with the ECO lanes), flat setup (+17.4 ps at SS) and the lane port budgets in all eight contexts. The RTL is frozen at commit 4ecd613.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Every figure below comes from the release 1.1 layout (runs/signoff-run.rst, sect
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries these records. Its layouts and records are those of the table above; the views were written by `make handoff` on the four database folders (manifests in runs/handoff-manifest-1.1.txt) and read back (doc/integration.rst, section "Hand-off views").
+Release 1.1 is commit b96e2c4. Its layouts and records are those of the table above; the views were written by `make handoff` on the four database folders (manifests in runs/handoff-manifest-1.1.txt) and read back (doc/integration.rst, section "Hand-off views").
 
 | configuration | sign-off | `signoff run --release` |
 | --- | --- | --- |
