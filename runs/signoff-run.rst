@@ -433,7 +433,7 @@ top-layout step, ran the tree, global route, route, repair and final stages.
 The script itself was not started. The pending list had changed since its
 lane steps' stamps, so it would have run the lane's and the ECO lane's
 sign-offs again ahead of the two top sign-offs, and the run would have ended
-past the session. Its steps were run instead with its own commands, side by
+past the time available. Its steps were run instead with its own commands, side by
 side as it runs them, the lanes' sign-offs while the top routed:
 
 =====================  ============  ===========  =====================================================
@@ -507,6 +507,6 @@ reads into OpenSTA with its one cell; each top GDS has one top cell with eight
 The lanes' ``--release`` runs are those of the release 1.1 run, on the same
 lane databases (section "Release bars and hand-off" above). The tops'
 ``--release`` runs were not run on this layout: they take about an hour each,
-and the layout's sign-offs ended 30 minutes before the session's landing time.
+and there was no time left for them after the layout's sign-offs.
 On the layout before they failed on ``levels`` alone, which follows the lanes'
 open mutant row.

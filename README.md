@@ -55,7 +55,7 @@ Release 1.1 is commit b96e2c4. Its layouts and records are those of the table ab
 | `rfc_top` | SIGNOFF OPEN: 29 passed; open: levels | not run on this layout; SIGNOFF FAIL, 29 passed, failed: levels on the layout before (commit d8e9d08) |
 | `rfc_top_eco` | SIGNOFF OPEN: 29 passed; open: levels | not run on this layout; the same on the layout before |
 
-The lanes' release runs were made on the same lane databases in the release 1.1 run. The tops' release runs on this layout did not fit in the session, and each would fail on `levels` alone for as long as the lanes' mutant row is open.
+The lanes' release runs were made on the same lane databases in the release 1.1 run. The tops' release runs were not run on this layout. On the layout before they failed on `levels` alone, which follows the lanes' open mutant row.
 
 What changed since release 1.0 is listed below, under "Since release 1.0". Its open items are the lanes' mutant rows (`signoff/pending`), which keep every configuration from SIGNOFF PASS. The top's route ended at one marker, which the repair stage, the flow's scripted last step, cleared by taking one grid via stack away.
 
