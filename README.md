@@ -125,4 +125,4 @@ The make targets that rebuild each result: `make lane-final` (lane to GDS and vi
 - The top of commit c7f0d15 routes to one marker, which the repair stage clears by taking one grid via stack away, and every own check passes on it: flat skew 78.9 ps at SS, flat setup +17.4 ps, flat hold +6.9 ps at FF, and the lane port budgets in all eight contexts. The top's release bars were not run on this layout.
 - The post-route ECO stage (`make top-eco`) is not part of the release: the slew and flat hold misses it was written for now pass without it, and its route's later passes have not been run to the end.
 - The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
-- CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c7f0d15, which holds every flow change of release 1.1; the commits after it change only documents, the pending list and run records. Earlier, CI passed on c83f1a4, 05f046d, c298d5f (release 1.0's records), 7895bb7 and 87ef175.
+- CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c7f0d15, which holds every flow change of release 1.1, and again on bb5cece, which names the release; the commit after it changes only documents. Earlier, CI passed on c83f1a4, 05f046d, c298d5f (release 1.0's records), 7895bb7 and 87ef175.
