@@ -98,4 +98,10 @@ release 1.1, rfc_lane       lane   c03f1ed (a533657)   final            +138.5  
 release 1.1, rfc_lane_eco   lane   c03f1ed (a533657)   final            +139.1    0         +11.3      n/a       0        n/r             signoff-run.rst
 release 1.1, rfc_top        top    c7f0d15             final            +7.7      0         +10.4      n/a       0        74,030          signoff-run.rst
 release 1.1, rfc_top_eco    top    c7f0d15 (a533657)   final            +7.7      0         +10.4      n/a       0        74,030          signoff-run.rst
+sign-off script, rfc_top    top    c7f0d15 (22af0b9)   final            +7.7      0         +10.4      n/a       0        74,030          signoff-run.rst
+sign-off script, top ECO    top    c7f0d15 (22af0b9)   final            +7.7      0         +10.4      n/a       0        74,030          signoff-run.rst
+release bars 1.1, rfc_top   top    c7f0d15 (22af0b9)   final            +7.7      0         +10.4      n/a       0        74,030          signoff-run.rst
+release bars 1.1, top ECO   top    c7f0d15 (22af0b9)   final            +7.7      0         +10.4      n/a       0        74,030          signoff-run.rst
+rebuild from empty, lane    lane   22af0b9             final            +138.5    0         +11.2      n/a       0        n/r             signoff-run.rst
+rebuild from empty, top     top    22af0b9             global route     +0.2      0         +15.0      0         n/a      74,029          signoff-run.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

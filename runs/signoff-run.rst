@@ -506,7 +506,141 @@ reads into OpenSTA with its one cell; each top GDS has one top cell with eight
 
 The lanes' ``--release`` runs are those of the release 1.1 run, on the same
 lane databases (section "Release bars and hand-off" above). The tops'
-``--release`` runs were not run on this layout: they take about an hour each,
-and there was no time left for them after the layout's sign-offs.
-On the layout before they failed on ``levels`` alone, which follows the lanes'
-open mutant row.
+``--release`` runs followed later on the same databases (section "Sign-off
+script on the release 1.1 layout").
+
+Sign-off script on the release 1.1 layout
+-----------------------------------------
+
+``make signoff`` ran once to its end at commit 22af0b9, whose flow, sources and
+pending list are those of release 1.1 (the commits after b96e2c4 change only
+the README and run records). It ran in a clean clone with ``build/`` linked to
+a copy of the release 1.1 layout's build folder, from which the sign-off
+reports, the own checks' results and the script's own step stamps had been
+deleted. Each layout step's make found every stage stamp current, since each
+stage's inputs and command are unchanged, so the layout steps took no time,
+and every sign-off and own-check step ran in full.
+
+=====================  ============  ===========  =====================================================
+step                   start (UTC)   minutes      result
+=====================  ============  ===========  =====================================================
+lane-layout            04:57         0            pass (every stage current)
+four-state             04:57         2            pass
+lane-signoff           04:57         22           SIGNOFF OPEN, 28 checks pass, open on mutants only
+                                                  (25 of 30, the same five survivors)
+lane-eco-layout        04:57         0            pass (every stage current)
+lane-eco-signoff       05:20         38           SIGNOFF OPEN, 29 checks pass, open on mutants only
+top-layout             04:57         0            pass (every stage current)
+top-sources            04:57         0            pass
+own-checks             04:57         73           pass
+crossing-clocks        06:11         0            pass
+top-signoff            05:20         65           SIGNOFF OPEN, 29 checks pass, open: levels (the
+                                                  lane's verdict)
+top-eco-layout         04:58         0            pass (every stage current)
+top-eco-signoff        05:58         69           SIGNOFF OPEN, 29 checks pass, open: levels; 221.3
+                                                  mW, IR 1.656%
+eco-checks             04:58         74           pass
+=====================  ============  ===========  =====================================================
+
+The script ended at 07:07, 2 hours 10 minutes after it started, with
+``signoff: 9 passed, 4 failed``. The four failed steps are the four
+sign-offs, none of which says SIGNOFF PASS. Every figure of the four
+sign-offs and of both own checks equals that of the release 1.1 layout's runs
+above: the top's setup +7.7 ps at SS and +181.5 ps at FF, hold +31.1 ps at SS
+and +10.4 ps at FF, 0 routing markers, no LVS short or open, 0 DRC violations in
+the 216 sampled windows, static IR 1.65%, 220.8 mW (ECO top 221.3 mW); the lanes' setup +138.5 ps
+(ECO +139.1 ps) and hold +11.2 ps (+11.3 ps); flat skew 78.9 ps at SS and
+50.5 ps at FF (ECO lanes 79.5 and 50.4 ps), flat setup +17.4 ps (+17.0 ps), flat
+hold +6.9 ps at FF (+7.0 ps). The steps ran longer than before (lane ECO
+sign-off 38 minutes against 27) because the release bars and the rebuild below
+shared the machine with them.
+
+Release bars
+~~~~~~~~~~~~
+
+The tops' ``--release`` runs were made on the release 1.1 layout's own build
+folder (its clone at commit 22af0b9), each in its own folder
+(``build/signoff/NAME_release``), beside the script above:
+
+================  ==========  ========  ============================================================
+configuration     start       minutes   printed
+================  ==========  ========  ============================================================
+rfc_top           04:59       73        SIGNOFF FAIL rfc_top (not signed off): 29 passed; failed:
+                                        levels; not applicable: frozen, antenna, rebuilt, faults
+rfc_top_eco       06:19       61        SIGNOFF FAIL rfc_top_eco (not signed off): 29 passed;
+                                        failed: levels; not applicable: frozen, antenna, rebuilt, faults
+================  ==========  ========  ============================================================
+
+Each fails on ``levels`` alone (``build/signoff/rfc_lane/report.json says
+OPEN``, and ``rfc_lane_eco`` for the ECO top), which follows the lanes' open
+mutant row. Their ``drc`` took 4,353 s and 3,658 s.
+
+Flat hold at FF
+~~~~~~~~~~~~~~~
+
+The flat hold figure of the own checks, +6.9 ps at FF in the functional mode,
+was read on the script's databases with the check's own script and a path
+report added (``report_checks -path_delay min``). Its path is the scan input
+of chain 1 into the chain's first register, through the flop's scan input:
+
+::
+
+  Startpoint: scan_in[1] (input port clocked by clk)
+  Endpoint: u_distributor.u_row_address.partial[77]_reg
+     244.2 v input external delay   (0 ps after the mean register clock)
+     304.1 v .../partial[77]_reg/SI (SDFHx1_ASAP7_75t_L)
+     297.2   data required time     (clock 284.4 ps, uncertainty 8.0 ps)
+       6.9   slack (MET)
+
+In this mode ``scan_en`` is held at 0, so the path carries no data, but the
+constraint keeps a 0 ps minimum on the scan inputs and it is timed. The worst
+path between registers is +10.9 ps, from ``u_distributor.u_skid.entries[733]_reg``
+to ``gen_slice[2].u_slice.cmp_block[44]_reg`` under lane 2, and the worst on
+``hclk`` is +10.4 ps, from ``ahb_haddr[4]`` into the register file.
+
+Rebuild from an empty folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``make signoff`` from an empty build folder was not run. Its steps' recorded
+times add up to about six and a half hours: the lane 60 minutes, the top to
+global route 28, the top's detailed route 220 (eight threads), repair and
+final 7, the ECO top's layout 3, and the ECO top's sign-off 62 to 69 after
+them. That is longer than a
+working session on this machine lasts, and any stop ends the run. We rebuilt
+the layout's first stages from an empty folder instead, in a third clone of
+commit 22af0b9, with the script's own commands (``make THREADS=4 lane-final``,
+05:09 to 06:09, then ``make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=10
+top-groute``, 06:20 to 06:48), and compared each file with the release 1.1
+layout's by sha256:
+
+- The lane rebuilds byte for byte: every database and netlist from synthesis
+  to final, its LEF and its three Liberty views. Its GDS and SPEF differ only
+  in the dates they carry. It was not signed off again, since its files are
+  those that the lane's sign-off read.
+- The top's synthesis, floorplan, grid and placed netlist are the same files,
+  but five cells of the placed database lie in a different orientation at the
+  same place (``gen_slice[6].u_slice.tb_data[2]_reg``, four cells of the skid
+  buffer's slice at x = 24 um), one after the tree stage. From there the
+  layout differs: the global route stage's repairs gave a netlist with 28 fewer
+  nets.
+
+So the top does not rebuild byte for byte, and a ``make signoff`` from an
+empty folder would route a layout near release 1.1's, not the same one.
+
+We ran the top's placement stage twice more on the same inputs, then twice
+with the database written just ahead of its last command,
+``optimize_mirroring``. The databases ahead of it were equal in both runs, and
+after it the two differed in four cells' orientation (skid buffer cells at x =
+220 um), and one of them had release 1.1's orientations. Of the three full
+runs of the stage on these inputs, the rebuild's and two more, one gave
+release 1.1's placed database byte for byte. The same command on the
+written database, read back in five separate runs at one and at four threads,
+gave one result each time. So the
+variation comes from ``optimize_mirroring`` on the live database, which
+settles some equal-gain flips differently from run to run; the tree stage
+runs it too. Writing the database and reading it back ahead of the command,
+or leaving the command out, would be the fix. Neither was made, since either
+changes the layout and calls for a new route.
+
+The top's route from the rebuild was started at 06:48, at the script's own
+thread count (section "Route of the rebuilt top").

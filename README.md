@@ -4,7 +4,7 @@ Trimline-RFC is the reference-frame recompression engine of a video decoder chip
 
 ![Routed engine: eight lanes over the band (the top of commit c7f0d15, routed for release 1.1)](runs/rfc_top_routed.png)
 
-Release 1.1 is commit b96e2c4 (section "Release 1.1"), and release 1.0 is commit 15ab416 (section "Release 1.0"). The design is **not signed off**. The lane and the ECO lane are SIGNOFF OPEN on the mutant bar only (`tool:` row). The top and the ECO top are SIGNOFF OPEN with 29 checks passing, open only on `levels`, which follows the lane's verdict; routing, LVS, DRC, setup, hold, clocks, IR and the record pass. Every own check passes, among them flat skew (78.9 ps at SS, 79.5 ps with the ECO lanes), flat setup (+17.4 ps at SS) and the lane port budgets in all eight contexts. The RTL is frozen at commit 4ecd613.
+Release 1.1 is commit b96e2c4 (section "Release 1.1"), and release 1.0 is commit 15ab416 (section "Release 1.0"). The design is **not signed off**. The lane and the ECO lane are SIGNOFF OPEN on the mutant bar only (`tool:` row). The top and the ECO top are SIGNOFF OPEN with 29 checks passing, open only on `levels`, which follows the lane's verdict; routing, LVS, DRC, setup, hold, clocks, IR and the record pass. Every own check passes, among them flat skew (78.9 ps at SS, 79.5 ps with the ECO lanes), flat setup (+17.4 ps at SS) and the lane port budgets in all eight contexts. One `make signoff` ran to its end on the release 1.1 layout at commit 22af0b9 and gave the same verdicts and figures, though its layout stages were current and did not run again (runs/signoff-run.rst, section "Sign-off script on the release 1.1 layout"). The RTL is frozen at commit 4ecd613.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Every figure below comes from the release 1.1 layout (runs/signoff-run.rst, sect
 | power | | 220.8 mW at TT on the workload, 202.9 mW of it in the lanes' views (estimate); 221.3 mW with the ECO lanes | top and ECO top sign-off |
 | lane DRC and LVS | no violation | 0 and 0 | lane sign-off |
 | top setup, 1.0 GHz | no negative slack | +7.7 ps at SS (both modes pass; shift +742.5 ps), +181.5 ps at FF; flat +17.4 ps at SS, +185.7 ps at FF | top sign-off; own checks (flat timing) |
-| top hold | no negative slack | +31.1 ps at SS, +10.4 ps at FF; flat +24.4 ps at SS, +6.9 ps at FF | same |
+| top hold | no negative slack | +31.1 ps at SS, +10.4 ps at FF; flat +24.4 ps at SS, +6.9 ps at FF (from `scan_in[1]` to chain 1's first flop, +10.9 ps between registers) | same; path read on the databases of the `make signoff` run at 22af0b9 |
 | top routing | no overflow, no DRC | global route 0 overflow; router 1 marker after eleven passes, its via stack taken away by the repair stage; sign-off routing 0 markers, LVS 0 shorts, DRC 0 violations in the 216 sampled windows | runs/top-route-1.1.rst; top sign-off |
 | slew and capacitance | the kit's limits | pass at SS, TT and FF in both modes; clock slew 54.6 ps at TT against 60 | top sign-off |
 | lane port budgets in eight contexts | hold | all 8 contexts pass at SS and FF, with both lanes; closest the 10 ps input minimum at FF, 24.8 ps in lane 1's context (`tb_data[21]`) | own checks |
@@ -52,10 +52,10 @@ Release 1.1 is commit b96e2c4. Its layouts and records are those of the table ab
 | --- | --- | --- |
 | `rfc_lane` | SIGNOFF OPEN: 28 passed; open: mutants | SIGNOFF FAIL: 28 passed; failed: mutants |
 | `rfc_lane_eco` | SIGNOFF OPEN: 29 passed; open: mutants | SIGNOFF FAIL: 29 passed; failed: mutants |
-| `rfc_top` | SIGNOFF OPEN: 29 passed; open: levels | not run on this layout; SIGNOFF FAIL, 29 passed, failed: levels on the layout before (commit d8e9d08) |
-| `rfc_top_eco` | SIGNOFF OPEN: 29 passed; open: levels | not run on this layout; the same on the layout before |
+| `rfc_top` | SIGNOFF OPEN: 29 passed; open: levels | SIGNOFF FAIL: 29 passed; failed: levels |
+| `rfc_top_eco` | SIGNOFF OPEN: 29 passed; open: levels | SIGNOFF FAIL: 29 passed; failed: levels |
 
-The lanes' release runs were made on the same lane databases in the release 1.1 run. The tops' release runs were not run on this layout. On the layout before they failed on `levels` alone, which follows the lanes' open mutant row.
+The lanes' release runs were made on the same lane databases in the release 1.1 run, and the tops' on the release 1.1 layout at commit 22af0b9. The tops fail on `levels` alone, which follows the lanes' open mutant row. `make signoff` at commit 22af0b9 ran to its end on the same layout in 2 hours 10 minutes and ended with 9 steps passed and the four sign-offs failed, as SIGNOFF OPEN with the verdicts above; its layout steps found every stage current.
 
 What changed since release 1.0 is listed below, under "Since release 1.0". Its open items are the lanes' mutant rows (`signoff/pending`), which keep every configuration from SIGNOFF PASS. The top's route ended at one marker, which the repair stage, the flow's scripted last step, cleared by taking one grid via stack away.
 
@@ -100,7 +100,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-candidate bench run, the four-state Icarus run, the activity build of the bench (SRAM enables and gated clock edges), the lane's flow through placement with the floorplan and scan check, and `signoff run --early` on both levels. `make help` lists the flow's stages.
 
-Required tools, all on the project's machine: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, and the ASAP7 kit with the OpenROAD flow scripts' asap7 platform (`$FLOW_HOME`, `$PDK_ROOT`). A full `make signoff` takes about four and a half hours on 15 cores, and the top's detailed route needs up to 15 GB.
+Required tools, all on the project's machine: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, and the ASAP7 kit with the OpenROAD flow scripts' asap7 platform (`$FLOW_HOME`, `$PDK_ROOT`). From an empty build folder, `make signoff` takes about six and a half hours on 15 cores by its steps' recorded times, 220 minutes of it in the top's detailed route, which needs up to 15 GB. With every layout stage current it takes about two hours.
 
 The make targets that rebuild each result: `make lane-final` (lane to GDS and views), `make top-final` (top on the lane's views), `make eco-lane` and `make eco-top` (the ECO lane and the top on its views), `make checks` (own checks), `make handoff` (views), and `make signoff` (all of these from a clean checkout, then the sign-off of the four configurations; it exits 1 unless all say SIGNOFF PASS and every own check passes). `signoff run signoff/NAME.toml --release` runs the release bars.
 
@@ -122,7 +122,8 @@ The make targets that rebuild each result: `make lane-final` (lane to GDS and vi
 
 - The RTL is frozen at commit 4ecd613 (doc/plan.rst, section "RTL freeze"); the misses below call for no RTL change.
 - The lane passes every sign-off check but the mutant bar. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The testbench's activity build (a CI step) checks the lane's SRAM enables and gated clock edges and catches both. The row starts with `tool:`, so the lane and the ECO lane stay SIGNOFF OPEN, and their `--release` runs FAIL, for this reason alone.
-- The top of commit c7f0d15 routes to one marker, which the repair stage clears by taking one grid via stack away, and every own check passes on it: flat skew 78.9 ps at SS, flat setup +17.4 ps, flat hold +6.9 ps at FF, and the lane port budgets in all eight contexts. The top's release bars were not run on this layout.
+- The top of commit c7f0d15 routes to one marker, which the repair stage clears by taking one grid via stack away, and every own check passes on it: flat skew 78.9 ps at SS, flat setup +17.4 ps, flat hold +6.9 ps at FF, and the lane port budgets in all eight contexts. Its release bars fail on `levels` alone.
+- The top does not rebuild byte for byte. Rebuilt from an empty folder at commit 22af0b9, the lane and the top's synthesis, floorplan and grid equal release 1.1's, but five of the top's placed cells take the other orientation at the same place, and from the global route stage on the layout differs (28 fewer nets after its repairs). The cause is `optimize_mirroring` in the placement stage, which settles some equal-gain flips differently from run to run on the live database (four cells apart in two runs on equal inputs); it is not changed here, since any fix changes the layout. A `make signoff` from an empty folder was not run, since by its steps' times it takes about six and a half hours.
 - The post-route ECO stage (`make top-eco`) is not part of the release: the slew and flat hold misses it was written for now pass without it, and its route's later passes have not been run to the end.
 - The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
 - CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c7f0d15, which holds every flow change of release 1.1, and again on bb5cece, which names the release; the commit after it changes only documents. Earlier, CI passed on c83f1a4, 05f046d, c298d5f (release 1.0's records), 7895bb7 and 87ef175.
