@@ -126,4 +126,4 @@ The make targets that rebuild each result: `make lane-final` (lane to GDS and vi
 - The top does not rebuild byte for byte. Rebuilt from an empty folder at commit 22af0b9, the lane and the top's synthesis, floorplan and grid equal release 1.1's, but five of the top's placed cells take the other orientation at the same place, and from the global route stage on the layout differs (28 fewer nets after its repairs). The cause is `optimize_mirroring` in the placement stage, which settles some equal-gain flips differently from run to run on the live database (four cells apart in two runs on equal inputs); it is not changed here, since any fix changes the layout. A `make signoff` from an empty folder was not run, since by its steps' times it takes about six and a half hours.
 - The post-route ECO stage (`make top-eco`) is not part of the release: the slew and flat hold misses it was written for now pass without it, and its route's later passes have not been run to the end.
 - The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
-- CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c7f0d15, which holds every flow change of release 1.1, and again on bb5cece, which names the release; the commit after it changes only documents. Earlier, CI passed on c83f1a4, 05f046d, c298d5f (release 1.0's records), 7895bb7 and 87ef175.
+- CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c7f0d15, which holds every flow change of release 1.1, on bb5cece, which names the release, and on 0cdbfad, the records of the `make signoff` run; the commits after it change only documents. Earlier, CI passed on c83f1a4, 05f046d, c298d5f (release 1.0's records), 7895bb7 and 87ef175.
