@@ -644,3 +644,55 @@ changes the layout and calls for a new route.
 
 The top's route from the rebuild was started at 06:48, at the script's own
 thread count (section "Route of the rebuilt top").
+
+Route of the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rebuilt top went on with ``make THREADS=4 ROUTE_THREADS=8
+ROUTE_ITERATIONS=10 top-final`` (06:48 to 09:38), alone on the router's eight
+threads. Its route reached no marker in its ninth pass, in 162 minutes, and
+the repair stage found no marker and so took no stack away: the grid is
+whole.
+
+====  ====================  ====================  ===============  ========
+pass  release 1.1 attempt   rebuild, markers      resident memory  minutes
+====  ====================  ====================  ===============  ========
+0     15,481                15,101                10.6 GB          28
+1     3,191                 2,756                 12.1 GB          40
+2     2,188                 2,081                 11.9 GB          28
+3     316                   211                   11.6 GB          20
+4     89                    60                    11.6 GB          11
+5     56                    25                    11.6 GB          8
+6     35                    7                     11.6 GB          3
+7     27                    7                     11.6 GB          3
+8     27                    0                     11.6 GB          15
+9     2
+10    1
+====  ====================  ====================  ===============  ========
+
+The router's peak was 14.3 GB. After repair the flow reads setup +9.7 ps at SS
+and +179.3 ps at FF, and hold +31.1 ps at SS and +10.5 ps at FF, against
+release 1.1's +7.6 ps and +10.4 ps after its repair.
+
+On the rebuilt databases we then ran ``signoff run signoff/rfc_top.toml
+--only routing,lvs`` in a folder of its own, which gave routing PASS (6 of 6)
+and LVS PASS (7 of 7), and the own checks' clock and flat timing targets
+(``make check-clock`` and ``make check-flat``), which passed. Their figures
+are below. The top's other sign-off checks (among them DRC, which takes about
+an hour), the ECO top, the budgets, scan and SLVT checks were not run on the
+rebuild.
+
+==================================  ======================  ======================
+figure                              release 1.1             rebuild
+==================================  ======================  ======================
+flat skew, SS (both modes)          78.9 ps                 85.4 ps
+flat skew, FF                       50.5 ps                 58.1 ps
+insertion from the top pin, SS      441.2 to 520.1 ps       440.4 to 525.8 ps
+flat setup, functional, SS and FF   +17.4 ps, +185.7 ps     +16.9 ps, +185.0 ps
+flat hold, functional, SS and FF    +24.4 ps, +6.9 ps       +24.9 ps, +7.6 ps
+flat timing, shift                  pass                    pass (hold +10.6 ps)
+==================================  ======================  ======================
+
+So a layout that differs from release 1.1 by a few flipped cells routes to no
+marker with the grid whole and meets the flat targets. Flat skew is 6.5 ps
+wider than on release 1.1 and still within 100 ps.

@@ -123,7 +123,7 @@ The make targets that rebuild each result: `make lane-final` (lane to GDS and vi
 - The RTL is frozen at commit 4ecd613 (doc/plan.rst, section "RTL freeze"); the misses below call for no RTL change.
 - The lane passes every sign-off check but the mutant bar. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The testbench's activity build (a CI step) checks the lane's SRAM enables and gated clock edges and catches both. The row starts with `tool:`, so the lane and the ECO lane stay SIGNOFF OPEN, and their `--release` runs FAIL, for this reason alone.
 - The top of commit c7f0d15 routes to one marker, which the repair stage clears by taking one grid via stack away, and every own check passes on it: flat skew 78.9 ps at SS, flat setup +17.4 ps, flat hold +6.9 ps at FF, and the lane port budgets in all eight contexts. Its release bars fail on `levels` alone.
-- The top does not rebuild byte for byte. Rebuilt from an empty folder at commit 22af0b9, the lane and the top's synthesis, floorplan and grid equal release 1.1's, but five of the top's placed cells take the other orientation at the same place, and from the global route stage on the layout differs (28 fewer nets after its repairs). The cause is `optimize_mirroring` in the placement stage, which settles some equal-gain flips differently from run to run on the live database (four cells apart in two runs on equal inputs); it is not changed here, since any fix changes the layout. A `make signoff` from an empty folder was not run, since by its steps' times it takes about six and a half hours.
+- The top does not rebuild byte for byte. Rebuilt from an empty folder at commit 22af0b9, the lane and the top's synthesis, floorplan and grid equal release 1.1's, but five of the top's placed cells take the other orientation at the same place, and from the global route stage on the layout differs (28 fewer nets after its repairs). The cause is `optimize_mirroring` in the placement stage, which settles some equal-gain flips differently from run to run on the live database (four cells apart in two runs on equal inputs); it is not changed here, since any fix changes the layout. That rebuild went on to route to no marker in nine passes (162 minutes) with the grid whole, and passed sign-off's routing and LVS checks and the own clock and flat timing checks (flat skew 85.4 ps at SS, flat setup +16.9 ps, flat hold +7.6 ps at FF); its other checks were not run (runs/signoff-run.rst, section "Route of the rebuilt top"). A `make signoff` from an empty folder was not run, since by its steps' times it takes about six and a half hours.
 - The post-route ECO stage (`make top-eco`) is not part of the release: the slew and flat hold misses it was written for now pass without it, and its route's later passes have not been run to the end.
 - The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
 - CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c7f0d15, which holds every flow change of release 1.1, on bb5cece, which names the release, and on 0cdbfad, the records of the `make signoff` run; the commits after it change only documents. Earlier, CI passed on c83f1a4, 05f046d, c298d5f (release 1.0's records), 7895bb7 and 87ef175.
