@@ -104,4 +104,5 @@ release bars 1.1, rfc_top   top    c7f0d15 (22af0b9)   final            +7.7    
 release bars 1.1, top ECO   top    c7f0d15 (22af0b9)   final            +7.7      0         +10.4      n/a       0        74,030          signoff-run.rst
 rebuild from empty, lane    lane   22af0b9             final            +138.5    0         +11.2      n/a       0        n/r             signoff-run.rst
 rebuild from empty, top     top    22af0b9             global route     +0.2      0         +15.0      0         n/a      74,029          signoff-run.rst
+rebuild from empty, routed  top    22af0b9             repair           +9.7      0         +10.5      n/a       0        n/r             signoff-run.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================
