@@ -113,29 +113,27 @@ top_results() {
 rm -f "$out"/*.status
 
 # THE CLOSED LANE
-# The thread counts are those of the recorded runs, so that the layouts come out the same
-step lane-layout -- make THREADS=4 lane-final
+# The Makefile fixes every layout stage's thread count, so that the layouts come out the same
+step lane-layout -- make lane-final
 
 # Three branches side by side from here: the lane's sign-off, the lane ECO, and the top.
-# The top's router takes eight threads, the lane ECO four and the lane's sign-off three;
-# the two top sign-offs and their own checks then share the machine.
+# The top's router takes twelve threads and each lane sign-off three, and the lane ECO's
+# four threads add to them for its first quarter hour. The two top sign-offs and their
+# own checks then share the machine.
 (
     verdict lane-signoff $(lane_results build/rfc_lane) -- \
         signoff run signoff/rfc_lane.toml -j 3 --out build/signoff/rfc_lane
 ) &
 
 (
-    step lane-eco-layout -- make THREADS=4 eco-lane
+    step lane-eco-layout -- make eco-lane
     after lane-signoff
     verdict lane-eco-signoff $(lane_results build/eco/rfc_lane) -- \
         signoff run signoff/rfc_lane_eco.toml -j 3 --out build/signoff/rfc_lane_eco
 ) &
 
 (
-    # The top's detailed route is capped at eleven passes: its markers stood still from the
-    # ninth, and in the twelfth the router grew to 36 GB and the machine stopped it. Its
-    # timing repair swaps flavours only.
-    step top-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=10 top-final
+    step top-layout -- make top-final
     step top-sources signoff/rfc_top.toml build/rfc_top/sources.toml -- \
         scripts/check_sources.sh signoff/rfc_top.toml build/rfc_top/sources.toml
     (
@@ -157,7 +155,7 @@ step lane-layout -- make THREADS=4 lane-final
     # make would lay it again here, so the step waits for the next run.
     after lane-eco-layout
     if passed top-layout lane-eco-layout; then
-        step top-eco-layout -- make THREADS=4 ROUTE_THREADS=8 ROUTE_ITERATIONS=10 eco-top
+        step top-eco-layout -- make eco-top
     else
         not_run top-eco-layout "the top's layout or the lane ECO failed"
     fi

@@ -33,7 +33,6 @@ hold_test_controls
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement -verbose
 

@@ -7,6 +7,12 @@ set_flow_rc
 dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# MIRRORING
+# The previous stage's cells are flipped here, on the database read from its file.
+# Run at the end of that stage, on the database it had built, the command settled
+# equal-gain flips differently from run to run; read from the file, it gives one result.
+optimize_mirroring
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set lanes 8
@@ -465,7 +471,6 @@ repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 60
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 60
 set_dont_use $delay_cells
 legalize_spread
-optimize_mirroring
 connect_supplies
 check_placement -verbose
 

@@ -42,7 +42,6 @@ detailed_placement -max_displacement {2000 700}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-optimize_mirroring
 connect_supplies
 check_placement -verbose
 

@@ -23,10 +23,11 @@ TOP_LANE_LIB_SS ?= build/rfc_lane/rfc_lane_ss.lib
 TOP_LANE_LIB_FF ?= build/rfc_lane/rfc_lane_ff.lib
 TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SS) $(TOP_LANE_LIB_FF)
 TOP_LANE_GDS ?= build/rfc_lane/final.gds
-# The detailed router's threads, and a cap on its passes (empty: none), so that a route
-# that is not converging still ends with a database
-ROUTE_THREADS ?= $(THREADS)
-ROUTE_ITERATIONS ?=
+# The detailed router's threads, fixed like the others, and a cap on its passes, so that
+# a route that is not converging still ends with a database. The markers stood still
+# from the ninth pass, and in the twelfth the router grew to 36 GB and was stopped.
+override ROUTE_THREADS := 12
+ROUTE_ITERATIONS := 10
 ROUTE_RUN = THREADS=$(ROUTE_THREADS) STAGE_SETTINGS="DESIGN|ROUTE_ARGS" $(TOP_RUN)
 ROUTE_OPENROAD = openroad -threads $(ROUTE_THREADS) -no_init -exit
 # The lane's mean register arrival behind its clock pin, measured on its routed database
