@@ -57,11 +57,17 @@ step() {
     local start
     start=$(date +%s)
     local status=fail
-    if "$@" > "$out/$name.log" 2>&1; then
+    # Peak memory is the largest single process's resident set, from GNU time
+    local timer=()
+    [ ! -x /usr/bin/time ] || timer=(/usr/bin/time -f %M -o "$out/$name.peak")
+    rm -f "$out/$name.peak"
+    if "${timer[@]}" "$@" > "$out/$name.log" 2>&1; then
         status=pass
     fi
     local minutes=$(( ($(date +%s) - start + 30) / 60 ))
-    echo "$(date -u +%F) $name $minutes" >> "$out/minutes.txt"
+    local peak="not measured"
+    [ ! -s "$out/$name.peak" ] || peak="$(( $(tail -n 1 "$out/$name.peak") / 1024 )) MB"
+    echo "$(date -u +%F) $name start $(date -u -d @"$start" +%H:%M) $minutes min peak $peak $status" >> "$out/minutes.txt"
     [ ${#inputs[@]} -eq 0 ] || echo "$hash $status" > "$out/$name.stamp"
     echo "$status" > "$out/$name.status"
     echo "signoff step $name: $status after $minutes minutes"
@@ -189,7 +195,7 @@ for name in lane-layout lane-signoff lane-eco-layout lane-eco-signoff top-layout
         echo "signoff step $name: FAIL (log $out/$name.log)"
     fi
 done
-echo "signoff: wall time by step, in minutes"
+echo "signoff: each step's start, wall time, peak memory and result"
 cat "$out/minutes.txt"
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
