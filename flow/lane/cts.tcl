@@ -9,12 +9,6 @@ set_flow_rc
 dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# MIRRORING
-# The previous stage's cells are flipped here, on the database read from its file.
-# Run at the end of that stage, on the database it had built, the command settled
-# equal-gain flips differently from run to run; read from the file, it gives one result.
-optimize_mirroring
-
 # CLOCK TREE
 # The platform's clock wire estimate is 51 ohm/um; the tree is routed on M5, which has 19
 set_wire_rc -clock -layer $clock_wire_layer

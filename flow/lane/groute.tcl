@@ -7,12 +7,6 @@ set_flow_rc
 set_wire_rc -clock -layer $clock_wire_layer
 dont_use_cells
 
-# MIRRORING
-# The previous stage's cells are flipped here, on the database read from its file.
-# Run at the end of that stage, on the database it had built, the command settled
-# equal-gain flips differently from run to run; read from the file, it gives one result.
-optimize_mirroring
-
 # The SDC picks its reference register when read, so the parasitics come first
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -33,6 +33,9 @@ hold_test_controls
 
 # DETAILED PLACEMENT
 detailed_placement
+# Cells keep the placer's orientation. optimize_mirroring flipped different cells
+# from run to run on equal databases, even read from file, and would save only
+# 1.0 to 1.5% of HPWL at each call, so the layout is left to repeat without it.
 global_connect
 check_placement -verbose
 

@@ -7,12 +7,6 @@ set_flow_rc
 dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# MIRRORING
-# The previous stage's cells are flipped here, on the database read from its file.
-# Run at the end of that stage, on the database it had built, the command settled
-# equal-gain flips differently from run to run; read from the file, it gives one result.
-optimize_mirroring
-
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set lanes 8

@@ -42,6 +42,9 @@ detailed_placement -max_displacement {2000 700}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+# Cells keep the placer's orientation. optimize_mirroring flipped different cells
+# from run to run on equal databases, even read from file, and would save only
+# 1.0 to 1.5% of HPWL at each call, so the layout is left to repeat without it.
 connect_supplies
 check_placement -verbose
 
