@@ -280,6 +280,20 @@ FF, and compared the Liberty's arcs with the netlist's. The figures under
 "Limits of the views" come from that hand-off. Those reads were not repeated
 on release 1.0's views, whose flow differs in its route and repair.
 
+Rebuilding the views
+~~~~~~~~~~~~~~~~~~~~
+
+From commit ef66037 the layout repeats: two builds of one commit from empty
+folders give byte-equal databases at every stage of the lane and the ECO lane,
+and of the top up to its global route (runs/rebuild-1.2.rst). The Makefile
+fixes every layout stage's thread count, so a rebuild must not change it, and
+the placer's cell orientations stand, since ``optimize_mirroring`` did not
+repeat. After a rebuild, ``scripts/stage_hashes.sh`` prints the SHA-256 of each
+stage's database, netlist and view, to be compared line by line with the run
+record. GDS and SPEF files carry their dates, so they are compared through the
+databases they are written from. A machine with other tool builds may give
+other files, and then the sign-off figures are the comparison.
+
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 

@@ -105,4 +105,9 @@ release bars 1.1, top ECO   top    c7f0d15 (22af0b9)   final            +7.7    
 rebuild from empty, lane    lane   22af0b9             final            +138.5    0         +11.2      n/a       0        n/r             signoff-run.rst
 rebuild from empty, top     top    22af0b9             global route     +0.2      0         +15.0      0         n/a      74,029          signoff-run.rst
 rebuild from empty, routed  top    22af0b9             repair           +9.7      0         +10.5      n/a       0        n/r             signoff-run.rst
+mirroring on reloaded db    top    fbb8c36             global route     +0.2      0         +15.0      0         n/a      74,029          rebuild-1.2.rst
+two builds, lane            lane   ef66037             final            +139.2    0         +12.8      0         0        n/r             rebuild-1.2.rst
+two builds, top             top    ef66037             global route     +3.5      0         +15.0      0         n/a      74,009          rebuild-1.2.rst
+make signoff 1.2, lane      lane   ef66037             final            +139.8    0         +12.8      n/a       0        2,552 in 8,432  rebuild-1.2.rst
+make signoff 1.2, ECO lane  lane   ef66037             final            +139.1    0         +11.5      n/a       0        2,562 in 8,432  rebuild-1.2.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -6,6 +6,8 @@ Trimline-RFC is the reference-frame recompression engine of a video decoder chip
 
 Release 1.1 is commit b96e2c4 (section "Release 1.1"), and release 1.0 is commit 15ab416 (section "Release 1.0"). The design is **not signed off**. The lane and the ECO lane are SIGNOFF OPEN on the mutant bar only (`tool:` row). The top and the ECO top are SIGNOFF OPEN with 29 checks passing, open only on `levels`, which follows the lane's verdict; routing, LVS, DRC, setup, hold, clocks, IR and the record pass. Every own check passes, among them flat skew (78.9 ps at SS, 79.5 ps with the ECO lanes), flat setup (+17.4 ps at SS) and the lane port budgets in all eight contexts. One `make signoff` ran to its end on the release 1.1 layout at commit 22af0b9 and gave the same verdicts and figures, though its layout stages were current and did not run again (runs/signoff-run.rst, section "Sign-off script on the release 1.1 layout"). The RTL is frozen at commit 4ecd613.
 
+From commit ef66037 the flow builds one layout from one commit: two builds from empty folders gave byte-equal databases at every stage of the lane and the ECO lane and of the top up to global route (runs/rebuild-1.2.rst). That flow leaves `optimize_mirroring` out and fixes every stage's thread count, so its layout is not release 1.1's, and the table below stays release 1.1's until the new layout's `make signoff` has ended. That run, from an empty folder, has run its lane steps (the lane and the ECO lane are SIGNOFF OPEN on the mutant row alone, as before) and its top reached global route with no overflow (setup +3.5 ps, hold +15.0 ps, flow figures). Its detailed route went from 14,889 markers to 5 in six passes, all five in the tile directory at the band's centre, and had not ended when the session's runs stopped, so the new top has no sign-off yet (runs/rebuild-1.2.rst, section "The make signoff of record").
+
 ## Targets and results
 
 Every figure below comes from the release 1.1 layout (runs/signoff-run.rst, section "Release 1.1 layout"). The lane and the ECO lane are the databases of the release 1.1 run's lane-final step, from release 1.0's lane sources, signed off again at commit c03f1ed. The top and the ECO top were laid from the sources of commit c7f0d15 in a clean clone, with "top sign-off" and "ECO top sign-off" the runs of `signoff run` on them at commit c03f1ed, and "own checks" `make checks` on the same layouts. Figures before routing rest on estimated wire parasitics. Every figure that includes an SRAM path or the lanes' views rests on the SRAMs' typical-only Liberty and is an estimate.
@@ -100,7 +102,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-candidate bench run, the four-state Icarus run, the activity build of the bench (SRAM enables and gated clock edges), the lane's flow through placement with the floorplan and scan check, and `signoff run --early` on both levels. `make help` lists the flow's stages.
 
-Required tools, all on the project's machine: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, and the ASAP7 kit with the OpenROAD flow scripts' asap7 platform (`$FLOW_HOME`, `$PDK_ROOT`). From an empty build folder, `make signoff` takes about six and a half hours on 15 cores by its steps' recorded times, 220 minutes of it in the top's detailed route, which needs up to 15 GB. With every layout stage current it takes about two hours.
+Required tools, all on the project's machine: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, and the ASAP7 kit with the OpenROAD flow scripts' asap7 platform (`$FLOW_HOME`, `$PDK_ROOT`). From an empty build folder, the layout steps of `make signoff` at commit ef66037 took 41 minutes for the lane (12 threads) and 24 for the top up to global route, and the top's detailed route took most of the rest on 12 threads with up to 16.1 GB (runs/rebuild-1.2.rst). The route kept only 6 to 8 cores busy, so it ran no faster than on 8 threads. The sign-off steps after the layout took about 75 minutes in earlier runs. With every layout stage current it takes about two hours. `scripts/stage_hashes.sh` prints the SHA-256 of every stage's database, to compare a rebuild with the run record.
 
 The make targets that rebuild each result: `make lane-final` (lane to GDS and views), `make top-final` (top on the lane's views), `make eco-lane` and `make eco-top` (the ECO lane and the top on its views), `make checks` (own checks), `make handoff` (views), and `make signoff` (all of these from a clean checkout, then the sign-off of the four configurations; it exits 1 unless all say SIGNOFF PASS and every own check passes). `signoff run signoff/NAME.toml --release` runs the release bars.
 
@@ -123,7 +125,7 @@ The make targets that rebuild each result: `make lane-final` (lane to GDS and vi
 - The RTL is frozen at commit 4ecd613 (doc/plan.rst, section "RTL freeze"); the misses below call for no RTL change.
 - The lane passes every sign-off check but the mutant bar. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The testbench's activity build (a CI step) checks the lane's SRAM enables and gated clock edges and catches both. The row starts with `tool:`, so the lane and the ECO lane stay SIGNOFF OPEN, and their `--release` runs FAIL, for this reason alone.
 - The top of commit c7f0d15 routes to one marker, which the repair stage clears by taking one grid via stack away, and every own check passes on it: flat skew 78.9 ps at SS, flat setup +17.4 ps, flat hold +6.9 ps at FF, and the lane port budgets in all eight contexts. Its release bars fail on `levels` alone.
-- The top does not rebuild byte for byte. Rebuilt from an empty folder at commit 22af0b9, the lane and the top's synthesis, floorplan and grid equal release 1.1's, but five of the top's placed cells take the other orientation at the same place, and from the global route stage on the layout differs (28 fewer nets after its repairs). The cause is `optimize_mirroring` in the placement stage, which settles some equal-gain flips differently from run to run on the live database (four cells apart in two runs on equal inputs); it is not changed here, since any fix changes the layout. That rebuild went on to route to no marker in nine passes (162 minutes) with the grid whole, and passed sign-off's routing and LVS checks and the own clock and flat timing checks (flat skew 85.4 ps at SS, flat setup +16.9 ps, flat hold +7.6 ps at FF); its other checks were not run (runs/signoff-run.rst, section "Route of the rebuilt top"). A `make signoff` from an empty folder was not run, since by its steps' times it takes about six and a half hours.
+- The top of release 1.1 did not rebuild byte for byte: `optimize_mirroring` flipped different cells from run to run, first on the live database and then, once moved to the next stage, on a database read from file (13,578 against 13,579 cells in two runs). From commit ef66037 the command is left out at both levels, at a cost of 1.2% of the top's global route wire and 0.2% of the lane's routed wire, and the two builds then agree byte for byte (runs/rebuild-1.2.rst). The top's route, repair, final and ECO stages were built once, so their repeatability is not shown.
 - The post-route ECO stage (`make top-eco`) is not part of the release: the slew and flat hold misses it was written for now pass without it, and its route's later passes have not been run to the end.
 - The reconstruction point ECO (doc/plan.rst, section "Reconstruction point ECO"; doc/interface.rst, `LANE_CFG[31]`) is two patches in `eco/` applied to a copy, a layout stage on the closed lane (`make eco-lane`) and the top finished again on the ECO lane's views (`make eco-top`). Filling at the middle of the interval raises the decoded error, since the encoder already rounds; the plan notes the figures.
-- CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c7f0d15, which holds every flow change of release 1.1, on bb5cece, which names the release, and on 0cdbfad, the records of the `make signoff` run; the commits after it change only documents. Earlier, CI passed on c83f1a4, 05f046d, c298d5f (release 1.0's records), 7895bb7 and 87ef175.
+- CI (`.ci/run` on a clean clone, with an empty HOME): 9 steps passed, 0 failed on commit c7f0d15, which holds every flow change of release 1.1, on bb5cece, which names the release, on 0cdbfad, the records of the `make signoff` run, and on ef66037, the flow without mirroring and with fixed thread counts; the commits after it change only documents. Earlier, CI passed on c83f1a4, 05f046d, c298d5f (release 1.0's records), 7895bb7 and 87ef175.
