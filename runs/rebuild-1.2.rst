@@ -207,10 +207,10 @@ directory was the densest place of release 1.1's attempts too.
 What is open
 ~~~~~~~~~~~~
 
-- The route did not end within the session: it was stopped in its eighth pass
-  at 20:25 with 5 markers, so the top's routed database, its sign-off, the ECO
-  top and the own checks of this layout do not exist yet, and release 1.1
-  stays the release of record.
+- The route did not end within the session: it was still in its eighth pass
+  at 5 markers at about 20:30, when the run was stopped, so the top's routed
+  database, its sign-off, the ECO top and the own checks of this layout do
+  not exist yet, and release 1.1 stays the release of record.
 - ``make signoff`` from an empty folder is not yet within five hours. By this
   run's steps, the lane and the top up to global route take 62 minutes, the
   route at least 164 minutes (seven passes) and the sign-off steps after it
