@@ -207,8 +207,8 @@ directory was the densest place of release 1.1's attempts too.
 What is open
 ~~~~~~~~~~~~
 
-- The route did not end within the session: it was still in its eighth pass
-  at 5 markers at about 20:30, when the run was stopped, so the top's routed
+- The route did not end within the session: it was 80% through its eighth
+  pass with 2 markers left at about 20:30, when the run was stopped, so the top's routed
   database, its sign-off, the ECO top and the own checks of this layout do
   not exist yet, and release 1.1 stays the release of record.
 - ``make signoff`` from an empty folder is not yet within five hours. By this
