@@ -60,13 +60,20 @@ set_output_delay {*}$core -max 550 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
 
 # AHB-LITE
-# hresetn is released synchronously to hclk, so it is timed as a bus input.
+# hresetn is released synchronously to hclk, so it is timed as a bus input. Its
+# assertion, which may come at any instant, reaches registers only through the
+# fabric reset synchronizer.
 set ahb_inputs [get_ports {ahb_* hresetn} -filter "direction == input"]
 set ahb_outputs [get_ports ahb_* -filter "direction == output"]
 set_input_delay {*}$fabric -max 1000 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+# hresetn forces ahb_hreadyout high and ahb_hresp OKAY without a register, from the
+# instant it asserts. Timed to the clock, that path would have the bus's two 1 ns
+# budgets and nothing for the gates between, and no edge of ours samples the
+# assertion. It keeps both budgets and gets 300 ps for the gates and wires.
+set_max_delay 2300 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # TEST
 # Chains 0 to 15 shift on clk and chain 16 on hclk

@@ -26,6 +26,14 @@ mkdir -p "$OUT_DIR/logs" "$OUT_DIR/stamps"
 stamp="$OUT_DIR/stamps/$name"
 log="$OUT_DIR/logs/$name.log"
 
+# A second make of the same stage waits for the first and then finds it up to date,
+# so that two runs never write one database at once
+exec 9> "$stamp.lock"
+if ! flock -n 9; then
+  echo "$name: another run of this stage is in progress, waiting for it"
+  flock 9
+fi
+
 hash=$(
   {
     for file in $inputs; do

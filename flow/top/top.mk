@@ -46,6 +46,7 @@ top-synth:
 	$(TOP_RUN) synth $(TOP_OUT)/synth.v -- flow/top/synth.tcl $(COMMON) $(TOP_RTL) -- \
 	  yosys -c flow/top/synth.tcl
 	@cat $(TOP_OUT)/reports/synth_cells.txt
+	python3 scripts/check_reset_paths.py $(TOP_OUT)/synth.v $(TOP_SCRATCH)/lib/*
 
 top-floorplan: top-synth
 	$(TOP_RUN) floorplan $(TOP_OUT)/floorplan.odb -- flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) \

@@ -14,13 +14,29 @@ module rfc_ahb_regs (
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hresp,
   output logic        cfg_req,
-  output logic [80:0] cfg_data,
+  output logic [81:0] cfg_data,
   input  logic        cfg_ack_async,
   input  logic        need_copy_async,
   input  logic        status_req_async,
   input  logic [69:0] status_data_async,
   output logic        status_ack
 );
+
+  // FABRIC RESET
+  // hresetn may assert at any instant, so no register takes the pin alone. The
+  // crossing logic is reset by the synchronized copy, which changes only at hclk
+  // edges. The bus registers assert with that copy and release with the pin, which
+  // AHB-Lite releases synchronously, so the first transfer after the reset is taken.
+  logic hresetn_synced;
+  logic bus_rst_n;
+
+  rfc_sync_2ff u_reset_sync (
+    .clk(hclk),
+    .d  (hresetn),
+    .q  (hresetn_synced)
+  );
+
+  assign bus_rst_n = hresetn | hresetn_synced;
 
   // ADDRESS PHASE
   logic taken;
@@ -40,7 +56,7 @@ module rfc_ahb_regs (
   logic error_second;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!bus_rst_n) begin
       data_write <= 1'b0;
       data_read <= 1'b0;
       error_first <= 1'b0;
@@ -59,8 +75,9 @@ module rfc_ahb_regs (
     end
   end
 
-  assign ahb_hreadyout = ~error_first;
-  assign ahb_hresp = error_first | error_second;
+  // The pin itself forces ready and OKAY from the instant the reset asserts
+  assign ahb_hreadyout = ~error_first | ~hresetn;
+  assign ahb_hresp = (error_first | error_second) & hresetn;
 
   // CONFIGURATION REGISTERS
   logic enable;
@@ -71,7 +88,7 @@ module rfc_ahb_regs (
   logic [15:0] row_pitch;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!bus_rst_n) begin
       enable <= 1'b0;
       inv_toggle <= 1'b0;
       lane_cfg <= 32'h0000_00FF;
@@ -106,20 +123,32 @@ module rfc_ahb_regs (
   );
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn_synced) begin
       changed <= 1'b1;
     end else begin
       changed <= (changed & ~cfg_taken) | data_write;
     end
   end
 
+  // The first transfer after the reset tells the core that the toggle restarted from
+  // its reset value, so that the core invalidates whatever its copy held
+  logic fabric_reset_copy;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn_synced) begin
+      fabric_reset_copy <= 1'b1;
+    end else if (cfg_taken) begin
+      fabric_reset_copy <= 1'b0;
+    end
+  end
+
   rfc_cdc_sender #(
-    .WIDTH(81)
+    .WIDTH(82)
   ) u_cfg_sender (
     .clk      (hclk),
-    .rst_n    (hresetn),
+    .rst_n    (hresetn_synced),
     .send     (changed | need_copy),
-    .data     ({enable, inv_toggle, lane_cfg, base_high, base_low, row_pitch}),
+    .data     ({fabric_reset_copy, enable, inv_toggle, lane_cfg, base_high, base_low, row_pitch}),
     .ack_async(cfg_ack_async),
     .req      (cfg_req),
     .held_data(cfg_data),
@@ -132,17 +161,51 @@ module rfc_ahb_regs (
 
   rfc_cdc_receiver u_status_receiver (
     .clk      (hclk),
-    .rst_n    (hresetn),
+    .rst_n    (hresetn_synced),
     .req_async(status_req_async),
     .ack      (status_ack),
     .capture  (status_capture)
   );
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn_synced) begin
       status <= '0;
     end else if (status_capture) begin
       status <= status_data_async;
+    end
+  end
+
+  // INVALIDATION STATUS
+  // A snapshot taken before the core captured an inverted toggle must not show the
+  // inversion done. INV_DONE therefore reads unequal to INV_TOGGLE from such a write
+  // until the second status capture after the core acknowledged its transfer: the
+  // first may hold a snapshot loaded just before the capture, the second cannot.
+  typedef enum logic [2:0] {
+    INV_SETTLED,
+    INV_UNSENT,
+    INV_SENT,
+    INV_ACKNOWLEDGED,
+    INV_ONE_SNAPSHOT
+  } inv_state_t;
+
+  inv_state_t inv_state;
+  logic toggle_write;
+
+  assign toggle_write = data_write & (data_offset == 3'd0) & (ahb_hwdata[8] != inv_toggle);
+
+  always_ff @(posedge hclk) begin
+    if (!bus_rst_n) begin
+      inv_state <= INV_SETTLED;
+    end else if (toggle_write) begin
+      inv_state <= INV_UNSENT;
+    end else begin
+      case (inv_state)
+        INV_UNSENT: if (cfg_taken) inv_state <= INV_SENT;
+        INV_SENT: if (!cfg_req) inv_state <= INV_ACKNOWLEDGED;
+        INV_ACKNOWLEDGED: if (status_capture) inv_state <= INV_ONE_SNAPSHOT;
+        INV_ONE_SNAPSHOT: if (status_capture) inv_state <= INV_SETTLED;
+        default: ;
+      endcase
     end
   end
 
@@ -151,7 +214,10 @@ module rfc_ahb_regs (
   logic [31:0] rows_done;
   logic [31:0] errors;
 
-  assign status_word = {23'h0, status[69], 3'h0, status[68:64]};
+  logic inv_done;
+
+  assign inv_done = (inv_state == INV_SETTLED) ? status[69] : ~inv_toggle;
+  assign status_word = {23'h0, inv_done, 3'h0, status[68:64]};
   assign rows_done = status[63:32];
   assign errors = status[31:0];
 

@@ -3,12 +3,14 @@ module rfc_core_config (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_req_async,
-  input  logic [80:0] cfg_data_async,
+  input  logic [81:0] cfg_data_async,
   output logic        cfg_ack,
   output logic        need_copy,
   output logic        copy_valid,
   output logic        enable,
   output logic        inv_toggle,
+  output logic        inv_change,
+  output logic        inv_restart,
   output logic [31:0] lane_cfg,
   output logic [30:0] base,
   output logic [15:0] pitch,
@@ -30,9 +32,26 @@ module rfc_core_config (
     .capture  (capture)
   );
 
+  logic fabric_reset_copy;
+
+  assign fabric_reset_copy = cfg_data_async[81];
+
   always_ff @(posedge clk) begin
     if (capture) begin
-      {enable, inv_toggle, lane_cfg, base, pitch} <= cfg_data_async;
+      {enable, inv_toggle, lane_cfg, base, pitch} <= cfg_data_async[80:0];
+    end
+  end
+
+  // A copy that inverts the toggle asks for an invalidation, which the tile manager
+  // keeps until one has run. The first copy after the fabric side's reset restarts
+  // the toggle from its reset value, so the tile manager counts that value as done.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_change <= 1'b0;
+      inv_restart <= 1'b0;
+    end else begin
+      inv_change <= capture & copy_valid & (cfg_data_async[79] != inv_toggle);
+      inv_restart <= capture & fabric_reset_copy;
     end
   end
 

@@ -6,6 +6,8 @@ module rfc_tile_manager (
   input  logic         cfg_ready,
   input  logic         cfg_valid,
   input  logic         inv_toggle,
+  input  logic         inv_change,
+  input  logic         inv_restart,
   input  logic         mc_req_valid,
   output logic         mc_req_ready,
   input  logic [34:0]  mc_req_addr,
@@ -125,7 +127,16 @@ module rfc_tile_manager (
   assign miss_index = miss_address[8:3];
   assign miss_group = miss_address[2:0];
   assign fill_beat = fill_busy & ~reissue & beat_valid;
-  assign invalidate = cfg_valid & (inv_toggle != inv_done) & ~fill_busy;
+  // A toggle change that arrives during a fill stays pending until the fill ends,
+  // even if a later copy brings the toggle back to the value last invalidated.
+  // After the fabric side's reset its toggle restarts from 0, which counts as done.
+  logic inv_pending;
+  logic inv_last;
+  logic inv_base;
+
+  assign inv_base = inv_restart ? 1'b0 : inv_last;
+  assign invalidate = cfg_valid & (inv_pending | inv_change | (inv_toggle != inv_base)) & ~fill_busy;
+  assign inv_done = (inv_pending | inv_change) ? ~inv_toggle : inv_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,7 +145,8 @@ module rfc_tile_manager (
       fill_error <= 1'b0;
       reissue <= 1'b0;
       fill_start <= 1'b0;
-      inv_done <= 1'b0;
+      inv_last <= 1'b0;
+      inv_pending <= 1'b0;
       mc_req_ready <= 1'b0;
     end else begin
       fill_start <= miss;
@@ -150,9 +162,8 @@ module rfc_tile_manager (
         fill_error <= fill_error | beat_error;
       end
       reissue <= fill_beat & (fill_count == 3'(rfc_pkg::TILE_GROUPS - 1));
-      if (invalidate) begin
-        inv_done <= inv_toggle;
-      end
+      inv_last <= invalidate ? inv_toggle : inv_base;
+      inv_pending <= (inv_pending | inv_change) & ~invalidate;
       mc_req_ready <= cfg_ready & ~((fill_busy & ~reissue) | miss);
     end
   end

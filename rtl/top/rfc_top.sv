@@ -91,7 +91,7 @@ module rfc_top (
 
   // REGISTER FILE
   logic cfg_req;
-  logic [80:0] cfg_data;
+  logic [81:0] cfg_data;
   logic cfg_ack;
   logic need_copy;
   logic status_req;
@@ -123,6 +123,8 @@ module rfc_top (
   logic copy_valid;
   logic cfg_enable;
   logic cfg_inv_toggle;
+  logic cfg_inv_change;
+  logic cfg_inv_restart;
   logic [31:0] cfg_lane;
   logic [30:0] cfg_base;
   logic [15:0] cfg_pitch;
@@ -145,6 +147,8 @@ module rfc_top (
     .copy_valid      (copy_valid),
     .enable          (cfg_enable),
     .inv_toggle      (cfg_inv_toggle),
+    .inv_change      (cfg_inv_change),
+    .inv_restart     (cfg_inv_restart),
     .lane_cfg        (cfg_lane),
     .base            (cfg_base),
     .pitch           (cfg_pitch),
@@ -255,6 +259,8 @@ module rfc_top (
     .cfg_ready   (cfg_ready),
     .cfg_valid   (copy_valid),
     .inv_toggle  (cfg_inv_toggle),
+    .inv_change  (cfg_inv_change),
+    .inv_restart (cfg_inv_restart),
     .mc_req_valid(mc_req_valid),
     .mc_req_ready(mc_req_ready_reg),
     .mc_req_addr (mc_req_addr),
