@@ -227,7 +227,7 @@
        if (measured_beats == 0) begin
 --- a/tb/rfc_tb.sv
 +++ b/tb/rfc_tb.sv
-@@ -29,6 +29,7 @@
+@@ -30,6 +30,7 @@
    real         hclk_phase_ns;
    int unsigned seed;
    string       test;
@@ -235,7 +235,7 @@
    logic        clk;
    logic        hclk;
    logic        rst_n;
-@@ -219,7 +220,10 @@
+@@ -230,7 +231,10 @@
    rfc_mc_checker u_mc (
      .clk          (clk),
      .rst_n        (rst_n),
@@ -246,7 +246,7 @@
      .mc_req_valid (mc_req_valid),
      .mc_req_ready (mc_req_ready),
      .mc_req_addr  (mc_req_addr),
-@@ -288,10 +292,14 @@
+@@ -299,10 +303,14 @@
  
    // CLOCK GENERATION
    initial begin
@@ -261,7 +261,7 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($urandom(seed));
-@@ -420,9 +428,10 @@
+@@ -458,9 +466,10 @@
      u_ahb.read(address, data);
    endtask
  
@@ -273,7 +273,7 @@
    endtask
  
    // Wait for a status field, reads lag the core by a status transfer
-@@ -622,7 +631,8 @@
+@@ -660,7 +669,8 @@
      end else begin
        $display("MODEL SELF TEST PASS: 200 -> FFE15555 -> 208, zero -> 00000000");
      end
@@ -283,17 +283,17 @@
      initial_reset();
      case (test)
        "workload": test_workload();
-@@ -637,6 +647,8 @@
-       "rst_both": test_rst_both();
-       "xfer_sweep": test_xfer_sweep();
+@@ -679,6 +689,8 @@
+       "rst_fabric_status": test_rst_fabric_status();
+       "inv_fabric": test_inv_fabric();
        "c4": test_c4();
 +      "midpoint_ends": test_midpoint_ends();
 +      "midpoint_switch": test_midpoint_switch();
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_test();
-@@ -1333,6 +1345,129 @@
-     wait_cycles(400);
+@@ -1786,6 +1798,129 @@
+     end
    endtask
  
 +  // RECONSTRUCTION POINT

@@ -97,12 +97,17 @@ module rfc_ahb_master (
     end
   end
 
-  always @(negedge hresetn) begin
+  // The core runs on its copy through the reset, so the write checker's history takes the reset values at
+  // the release. No transfer is made in between.
+  always @(posedge hresetn) begin
     shadow_ctrl = 32'h0000_0000;
     shadow_lane_cfg = 32'h0000_00FF;
     shadow_base_low = 32'h0000_0000;
     shadow_base_high = 32'h0000_0000;
     shadow_row_pitch = 32'h0000_0000;
+  end
+
+  always @(negedge hresetn) begin
     #0.001;
     if (reset_acted && ahb_hreadyout !== 1'b1) begin
       $display("ERROR %0t ahb: hreadyout %b as hresetn asserts", $realtime, ahb_hreadyout);

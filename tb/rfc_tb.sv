@@ -23,6 +23,7 @@ module rfc_tb;
   localparam int unsigned FABRIC_RESET_CYCLES = 4;
   localparam real HCLK_PERIOD_NS = 2.0;
   localparam real HOLD_NS = 0.1;
+  localparam real COPY_BOUND_HCLK = 13.0;      // measured 11.0 on the RTL
 
   // CLOCKS AND RESETS
   real         period_ns;
@@ -106,6 +107,16 @@ module rfc_tb;
   logic        ready_last_edge;
   int unsigned row_beats;
   int unsigned sweep_misses;
+
+  // TRAFFIC AFTER A RESET
+  logic [63:0]  hclk_cycle;
+  logic [39:0]  aw_addresses [$];
+  logic [255:0] w_words [$];
+  logic [39:0]  ar_addresses [$];
+  logic [511:0] dbk_beats [$];
+  real          first_beat_time;
+  real          copy_time_maximum;
+  int unsigned  copy_trials;
 
   rfc_top dut (
     .clk           (clk),
@@ -336,10 +347,18 @@ module rfc_tb;
     ready_last_edge = 1'b0;
     row_beats = 0;
     sweep_misses = 0;
+    hclk_cycle = '0;
+    first_beat_time = -1.0;
+    copy_time_maximum = 0.0;
+    copy_trials = 0;
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    hclk_cycle <= hclk_cycle + 1;
   end
 
   // ERROR COUNT
@@ -378,6 +397,25 @@ module rfc_tb;
   always @(posedge clk) begin
     if (reset_check_armed && !rst_n) begin
       check_reset_outputs();
+    end
+  end
+
+  // PORT TRAFFIC SEEN
+  always @(posedge clk) begin
+    if (rst_n && axi_awvalid && axi_awready) begin
+      aw_addresses.push_back(axi_awaddr);
+    end
+    if (rst_n && axi_wvalid && axi_wready) begin
+      w_words.push_back(axi_wdata);
+    end
+    if (rst_n && axi_arvalid && axi_arready) begin
+      ar_addresses.push_back(axi_araddr);
+    end
+    if (rst_n && dbk_valid && dbk_ready) begin
+      dbk_beats.push_back(dbk_data);
+    end
+    if (rst_n && dbk_valid && dbk_ready && first_beat_time < 0.0) begin
+      first_beat_time = $realtime;
     end
   end
 
@@ -636,6 +674,10 @@ module rfc_tb;
       "rst_fabric": test_rst_fabric();
       "rst_both": test_rst_both();
       "xfer_sweep": test_xfer_sweep();
+      "rst_core_write": test_rst_core_write();
+      "rst_core_copy": test_rst_core_copy();
+      "rst_fabric_status": test_rst_fabric_status();
+      "inv_fabric": test_inv_fabric();
       "c4": test_c4();
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1331,6 +1373,417 @@ module rfc_tb;
       end
     end
     wait_cycles(400);
+  endtask
+
+  // CORE RESET WITH REGISTER WRITES
+  // Released just after a clk edge, since rst_n is also the fabric's ARESETn
+  task automatic release_core_reset(output real edge_time);
+    @(posedge clk);
+    edge_time = $realtime;
+    #(HOLD_NS);
+    aw_addresses.delete();
+    w_words.delete();
+    dbk_beats.delete();
+    first_beat_time = -1.0;
+    rst_n = 1'b1;
+  endtask
+
+  // Time from the release edge to the clk edge that raises dbk_ready, in hclk cycles
+  task automatic wait_copy(input real release_time);
+    real rise;
+    real cycles;
+    rise = -1.0;
+    for (int waited = 0; waited < 4000 && rise < 0.0; waited++) begin
+      @(posedge clk);
+      #0.01;
+      if (dbk_ready === 1'b1) begin
+        rise = $realtime - 0.01;
+      end
+    end
+    if (rise < 0.0) begin
+      fail("dbk_ready not high 4000 cycles after the core reset");
+      return;
+    end
+    cycles = (rise - release_time) / HCLK_PERIOD_NS;
+    copy_trials++;
+    if (cycles > copy_time_maximum) begin
+      copy_time_maximum = cycles;
+    end
+    if (cycles > COPY_BOUND_HCLK) begin
+      fail($sformatf("dbk_ready rose %0.1f hclk cycles after the edge that released rst_n, bound %0.1f",
+                     cycles, COPY_BOUND_HCLK));
+    end
+  endtask
+
+  task automatic expect_closed(input int unsigned cycles, input string what);
+    int unsigned beats;
+    int unsigned requests;
+    beats = u_dbk.accepted_beats;
+    requests = u_mc.requests_accepted;
+    for (int waited = 0; waited < cycles; waited++) begin
+      @(posedge clk);
+      if (dbk_ready !== 1'b0 || mc_req_ready !== 1'b0) begin
+        fail($sformatf("dbk_ready %b mc_req_ready %b in cycle %0d %s", dbk_ready, mc_req_ready, waited, what));
+        break;
+      end
+    end
+    if (u_dbk.accepted_beats != beats || u_mc.requests_accepted != requests) begin
+      fail($sformatf("%0d beats and %0d requests taken %s", u_dbk.accepted_beats - beats,
+                     u_mc.requests_accepted - requests, what));
+    end
+  endtask
+
+  // The first row after a core reset starts at a BASE that the registers held at the release or later
+  task automatic check_fresh_start(input real release_time);
+    int first;
+    logic found;
+    if (aw_addresses.size() == 0 || first_beat_time < 0.0) begin
+      fail("no row written after the core reset");
+      return;
+    end
+    first = u_write.history_time.size() - 1;
+    while (first > 0 && u_write.history_time[first] > release_time) begin
+      first--;
+    end
+    found = 1'b0;
+    for (int state = first; state < u_write.history_time.size() && u_write.history_time[state] <= first_beat_time; state++) begin
+      if (aw_addresses[0] == u_write.history_base[state]) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("first row after the core reset starts at %010h, BASE was %010h when rst_n was released",
+                     aw_addresses[0], u_write.history_base[first]));
+    end
+  endtask
+
+  // One write, or a set with gaps, inside a core reset on an idle crossing
+  task automatic test_rst_core_write();
+    logic [39:0] old_base;
+    old_base = 40'h10_2000_0000;
+    for (int round = 0; round < 6; round++) begin
+      int unsigned variant;
+      int unsigned delay;
+      real release_time;
+      logic [39:0] base;
+      logic [15:0] pitch;
+      logic [7:0] planes;
+      variant = (round + seed) % 3;
+      delay = $urandom_range(40, 2);
+      base = 40'h10_3000_0000;
+      pitch = 16'd1;
+      planes = 8'hFF;
+      configure(32'h1, 32'h0000_00FF, old_base, 16'd1);
+      wait_ready(2000);
+      wait_cycles(100);
+
+      #(real'($urandom_range(999, 1)) * 0.001 * period_ns);
+      rst_n = 1'b0;
+      wait_cycles(delay);
+      case (variant)
+        0: u_ahb.write(BASE_LO, 32'h3000_0000);
+        1: begin
+          base = old_base;
+          u_ahb.write(CTRL, 32'h0);
+        end
+        default: begin
+          base = 40'h11_3000_0000;
+          pitch = 16'd3;
+          planes = 8'h90;
+          u_ahb.write(BASE_LO, base[31:0]);
+          repeat ($urandom_range(12)) @(posedge hclk);
+          u_ahb.write(BASE_HI, {24'h0, base[39:32]});
+          repeat ($urandom_range(12)) @(posedge hclk);
+          u_ahb.write(ROW_PITCH, {16'h0, pitch});
+          repeat ($urandom_range(12)) @(posedge hclk);
+          u_ahb.write(LANE_CFG, {24'h0, planes});
+          repeat ($urandom_range(12)) @(posedge hclk);
+          u_ahb.write(CTRL, 32'h1);
+        end
+      endcase
+      $display("NOTE round %0d variant %0d: writes from %0d clk cycles into the core reset", round, variant, delay);
+      wait_cycles(60);
+
+      // Two rows offered from the first cycle after the release
+      u_dbk.queue_row(4, 1'b0);
+      u_dbk.queue_row(4, 1'b1);
+      if (variant == 1) begin
+        u_mc.queue_request({8'h3B, 27'($urandom()), 5'd0});
+      end
+      release_core_reset(release_time);
+
+      if (variant == 1) begin
+        expect_closed(400, "after a core reset with CTRL written to 0 during it");
+        wait_status(32'h03, 32'h01, "CONFIGURED without ENABLE after the core reset");
+        u_ahb.write(CTRL, 32'h1);
+      end else begin
+        wait_copy(release_time);
+      end
+      wait_written(4000);
+      wait_requests(4000);
+
+      if (aw_addresses.size() != 2 || w_words.size() != 8 || dbk_beats.size() != 8) begin
+        fail($sformatf("%0d bursts and %0d of %0d beats written after the core reset, expected 2 and 8 of 8",
+                       aw_addresses.size(), w_words.size(), dbk_beats.size()));
+      end else begin
+        if (aw_addresses[0] != base || aw_addresses[1] != row_start(base, pitch, 1)) begin
+          fail($sformatf("rows after the core reset at %010h and %010h, expected %010h and %010h from the registers",
+                         aw_addresses[0], aw_addresses[1], base, row_start(base, pitch, 1)));
+        end
+        // Bounded by a queue size so that Verilator does not unroll the model calls
+        for (int beat = 0; beat < w_words.size(); beat++) begin
+          logic [255:0] expected;
+          expected = encode_beat(dbk_beats[beat], planes);
+          if (w_words[beat] != expected) begin
+            fail($sformatf("beat %0d after the core reset coded %064h, expected %064h under PLANE_ENABLE %02h",
+                           beat, w_words[beat], expected, planes));
+          end
+        end
+      end
+      check_counters();
+    end
+    $display("FIGURE copy_hclk_cycles_max %0.1f over %0d", copy_time_maximum, copy_trials);
+  endtask
+
+  // Writes before, across and during each core reset, so transfers are cut at both ends. The assertion
+  // misses clk edges by at least 1 ps, because the bench checks the outputs at those edges.
+  task automatic test_rst_core_copy();
+    logic [7:0] targets [4] = '{BASE_LO, BASE_HI, ROW_PITCH, CTRL};
+    for (int trial = 0; trial < 40; trial++) begin
+      real release_time;
+      real assert_ns;
+      real release_ns;
+      real write_ns;
+      int unsigned length;
+      int unsigned writes;
+      configure(32'h1, 32'h0000_00FF, {8'h20 + 8'(trial % 16), 23'($urandom()), 9'h000}, 16'd1);
+      wait_ready(2000);
+      wait_cycles($urandom_range(40));
+
+      // Writes start at random, or end around the assertion or the release
+      length = $urandom_range(60, CORE_RESET_CYCLES);
+      writes = $urandom_range(5);
+      assert_ns = real'($urandom_range(40)) + real'($urandom_range(999, 1)) * 0.001;
+      release_ns = assert_ns + real'(length + 1) * period_ns;
+      case (trial % 3)
+        0: write_ns = real'($urandom_range(30000)) * 0.001;
+        1: write_ns = assert_ns - real'($urandom_range(16000)) * 0.001;
+        default: write_ns = release_ns - real'($urandom_range(16000)) * 0.001;
+      endcase
+      if (write_ns < 0.0) begin
+        write_ns = 0.0;
+      end
+      fork
+        begin
+          #(write_ns);
+          for (int write = 0; write < writes; write++) begin
+            logic [7:0] address;
+            address = targets[$urandom_range(3)];
+            u_ahb.write(address, (address == CTRL) ? 32'h1 : $urandom());
+            repeat ($urandom_range(6)) @(posedge hclk);
+          end
+        end
+        begin
+          #(assert_ns);
+          rst_n = 1'b0;
+          repeat (length) @(posedge clk);
+          u_dbk.queue_row(4, 1'b1);
+          release_core_reset(release_time);
+          wait_copy(release_time);
+        end
+      join
+      wait_written(4000);
+      check_fresh_start(release_time);
+    end
+    check_counters();
+    $display("FIGURE copy_hclk_cycles_max %0.1f over %0d", copy_time_maximum, copy_trials);
+  endtask
+
+  // FABRIC RESET AND STATUS
+  // ROWS_DONE read back to back from the first cycle after a long hresetn, with rows completing all along
+  task automatic test_rst_fabric_status();
+    logic [39:0] base;
+    base = 40'h02_4000_0000;
+    for (int round = 0; round < 2; round++) begin
+      int unsigned hold;
+      int unsigned rows_before;
+      logic [63:0] release_cycle;
+      logic [31:0] last_read;
+      configure(32'h1, 32'h0000_00FF, base, 16'd1);
+      wait_ready(2000);
+      for (int row = 0; row < 600; row++) begin
+        u_dbk.queue_row($urandom_range(4, 1), row % 64 == 63);
+      end
+      wait_cycles($urandom_range(400, 100));
+
+      #(real'($urandom_range(1999)) * 0.001);
+      hold = $urandom_range(400, 100);
+      hresetn = 1'b0;
+      repeat (hold) @(posedge hclk);
+      #(HOLD_NS);
+      hresetn = 1'b1;
+      rows_before = u_write.rows_completed;
+      release_cycle = hclk_cycle;
+
+      // Zeros until the first status transfer, then counts from after the reset that never fall
+      last_read = '0;
+      for (int batch = 0; batch < 8; batch++) begin
+        logic [63:0] start;
+        start = hclk_cycle;
+        for (int index = 0; index < 8; index++) begin
+          u_ahb.sequence_write[index] = 1'b0;
+          u_ahb.sequence_address[index] = ROWS_DONE;
+        end
+        u_ahb.run_sequence(8, 1'b1);
+        for (int index = 0; index < 8; index++) begin
+          logic [31:0] data;
+          int unsigned sampled;
+          u_ahb.check_response(index);
+          data = u_ahb.sequence_read[index];
+          sampled = int'(start - release_cycle) + index + 2;
+          if (data != 0 && data < rows_before) begin
+            fail($sformatf("ROWS_DONE reads %0d at hclk edge %0d after hresetn, %0d rows were done at its release",
+                           data, sampled, rows_before));
+          end
+          if (data < last_read) begin
+            fail($sformatf("ROWS_DONE reads %0d at hclk edge %0d after hresetn, after %0d", data, sampled, last_read));
+          end
+          if (data == 0 && sampled >= 34) begin
+            fail($sformatf("ROWS_DONE still reads 0 at hclk edge %0d after hresetn", sampled));
+          end
+          last_read = data;
+        end
+      end
+      $display("NOTE round %0d: hresetn held %0d hclk cycles, %0d rows done at its release, ROWS_DONE then read %0d",
+               round, hold, rows_before, last_read);
+      wait_status(32'h03, 32'h01, "reset contents after hresetn");
+    end
+    configure(32'h1, 32'h0000_00FF, base, 16'd1);
+    wait_written(40000);
+    check_counters();
+  endtask
+
+  // INVALIDATION ACROSS A FABRIC RESET
+  // A tile is cached with the core's INV_DONE at 1, a slow fill of another tile is outstanding, the first tile
+  // is rewritten and hresetn comes. Once STATUS shows the inverted toggle done, a request for the first tile
+  // must not be served from its old entry.
+  task automatic test_inv_fabric();
+    logic [39:0] base;
+    base = 40'h00_9000_0000;
+    for (int round = 0; round < 2; round++) begin
+      logic [39:0] tile;
+      logic [39:0] other;
+      logic [2047:0] rewritten;
+      logic ctrl_first;
+      logic done_seen;
+      int unsigned misses_before;
+      int unsigned reads;
+      tile = {8'h3E, 24'($urandom()), 8'h00};
+      other = tile ^ (40'($urandom_range(63, 1)) << 8);
+      ctrl_first = 1'((round + seed) % 2);
+      u_axi.set_behaviour(100, 100, 100, 100, 1, 1, 2, 2, 0, 0);
+      configure(32'h1, 32'h0000_00FF, base, 16'd4);
+      wait_status(32'h103, 32'h003, "ENABLED with INV_DONE 0");
+      u_mc.mark_invalidation();
+
+      // Cached, invalidated, and cached again
+      misses_before = u_mc.misses;
+      u_mc.queue_request(tile + 40'(32 * $urandom_range(7)));
+      wait_requests(4000);
+      u_ahb.write(CTRL, 32'h101);
+      wait_status(32'h100, 32'h100, "INV_DONE after the inversion");
+      u_mc.mark_invalidation();
+      u_mc.queue_request(tile + 40'(32 * $urandom_range(7)));
+      wait_requests(4000);
+      if (u_mc.misses != misses_before + 2 || !u_mc.tile_cached(tile)) begin
+        fail($sformatf("tile %010h: %0d misses over two requests around an invalidation, expected 2",
+                       tile, u_mc.misses - misses_before));
+      end
+
+      // Fill of the other tile outstanding for 400 cycles
+      u_axi.set_behaviour(100, 100, 100, 100, 1, 1, 400, 400, 0, 0);
+      u_mc.queue_request(other + 40'(32 * $urandom_range(7)));
+      for (int waited = 0; waited < 200 && u_axi.read_beats.size() == 0; waited++) begin
+        @(posedge clk);
+        #(HOLD_NS);
+      end
+      if (u_axi.read_beats.size() == 0) begin
+        fail($sformatf("no fill of tile %010h outstanding", tile_address(other)));
+      end
+      u_axi.set_behaviour(100, 100, 100, 100, 1, 1, 2, 2, 0, 0);
+
+      for (int word = 0; word < 64; word++) begin
+        rewritten[32*word +: 32] = $urandom();
+      end
+      for (int group = 0; group < 8; group++) begin
+        u_axi.memory[tile[39:5] + 35'(group)] = rewritten[256*group +: 256];
+      end
+
+      #(real'($urandom_range(3999)) * 0.001);
+      fabric_reset();
+
+      // Configured again from the first cycle after, with STATUS read back to back behind the CTRL write
+      for (int index = 0; index < 8; index++) begin
+        u_ahb.sequence_write[index] = 1'b0;
+        u_ahb.sequence_address[index] = STATUS;
+      end
+      for (int index = 0; index < 5; index++) begin
+        int unsigned slot;
+        slot = (ctrl_first && index > 0) ? index + 2 : index;
+        u_ahb.sequence_write[slot] = 1'b1;
+        case ((index + (ctrl_first ? 4 : 0)) % 5)
+          0: u_ahb.sequence_address[slot] = BASE_LO;
+          1: u_ahb.sequence_address[slot] = BASE_HI;
+          2: u_ahb.sequence_address[slot] = ROW_PITCH;
+          3: u_ahb.sequence_address[slot] = LANE_CFG;
+          default: u_ahb.sequence_address[slot] = CTRL;
+        endcase
+        case (u_ahb.sequence_address[slot])
+          BASE_LO: u_ahb.sequence_data[slot] = {base[31:9], 9'h000};
+          BASE_HI: u_ahb.sequence_data[slot] = {24'h0, base[39:32]};
+          ROW_PITCH: u_ahb.sequence_data[slot] = 32'd4;
+          LANE_CFG: u_ahb.sequence_data[slot] = 32'h0000_00FF;
+          default: u_ahb.sequence_data[slot] = 32'h101;
+        endcase
+      end
+      u_ahb.run_sequence(8, 1'b1);
+      done_seen = 1'b0;
+      reads = 0;
+      for (int batch = 0; batch < 200 && !(done_seen && u_mc.idle()); batch++) begin
+        for (int index = 0; index < 8; index++) begin
+          u_ahb.check_response(index);
+          if (!u_ahb.sequence_write[index]) begin
+            if (u_ahb.sequence_read[index][8] && !done_seen) begin
+              done_seen = 1'b1;
+              u_mc.mark_invalidation();
+              $display("NOTE round %0d: INV_DONE read 1 at STATUS read %0d after CTRL, fill outstanding %b",
+                       round, reads, !u_mc.idle());
+            end
+            reads++;
+          end
+        end
+        for (int index = 0; index < 8; index++) begin
+          u_ahb.sequence_write[index] = 1'b0;
+          u_ahb.sequence_address[index] = STATUS;
+        end
+        u_ahb.run_sequence(8, 1'b1);
+      end
+      if (!done_seen) begin
+        fail("INV_DONE never read 1 after the inversion that followed hresetn");
+      end
+
+      // The first tile after the other fill, from the rewritten buffer
+      wait_requests(4000);
+      ar_addresses.delete();
+      u_mc.queue_request(tile + 40'(32 * $urandom_range(7)));
+      wait_requests(4000);
+      if (ar_addresses.size() != 1 || ar_addresses[0] != tile) begin
+        fail($sformatf("tile %010h served with %0d fills after INV_DONE showed the inversion, though cached before it",
+                       tile, ar_addresses.size()));
+      end else if (u_mc.directory_data[tile_index(tile)] != rewritten) begin
+        fail($sformatf("tile %010h filled with data other than the rewritten buffer", tile));
+      end
+    end
   endtask
 
   // CANDIDATES 4
