@@ -5,7 +5,8 @@ The plan was worked through case by case against the requirements before any
 design work. Each row is a fault shown by a failing case, with the fix now in the
 plan and the testbench run or flow check that covers it. R1 to R12 are the
 findings on the architecture plan. S1 to S6 come from a second reading of the
-plan. E1 and E2 come from working the reconstruction point ECO through the
+plan, and S7 and S8 from working each reset through both crossings of the
+design. E1 and E2 come from working the reconstruction point ECO through the
 reference model and the closed databases.
 
 .. list-table::
@@ -143,9 +144,10 @@ reference model and the closed databases.
        ``hresetn``. The first AHB-Lite write after the reset is lost, and the
        slave breaks the AHB-Lite rule that HREADYOUT is high during reset.
      - high
-     - The ``hclk`` domain is reset by ``hresetn`` directly, which AHB-Lite
-       releases synchronously. ``ahb_hreadyout`` is high during the reset, and
-       the first transfer after it is taken.
+     - The slave's bus registers assert their reset with a synchronized copy
+       of ``hresetn`` and release it with the pin itself, which AHB-Lite
+       releases synchronously. The pin forces ``ahb_hreadyout`` high during the
+       reset, and the first transfer after it is taken.
      - rst_fabric
    * - S4
      - A tile fetch can overtake the write of the same reference data, because
@@ -159,23 +161,65 @@ reference model and the closed databases.
    * - S5
      - After a core reset, traffic is accepted before the configuration copy
        returns. Blocks are then coded and written under an empty configuration,
-       at base address 0.
+       at base address 0. A request raised before ``rst_n`` ended is captured
+       when it ends, and its word, loaded before a write made during the reset,
+       opens the ports on a stale configuration.
      - high
      - ``dbk_ready`` and ``mc_req_ready`` stay low until a fresh copy with
-       ENABLE has arrived.
-     - rst_core, rst_both
+       ENABLE has arrived. After its reset the core's receiver acknowledges
+       without capture a request that is high before it has seen it low. The
+       transfer that follows is loaded after the reset, so a write made during
+       ``rst_n`` is in the copy that opens the ports.
+     - rst_core, rst_both, rst_core_write (BASE, CTRL = 0 and several registers
+       written during ``rst_n``, traffic from the first cycle after it),
+       rst_core_copy (writes cut by either edge of ``rst_n``, the copy within
+       13 ``hclk`` cycles)
    * - S6
      - A clock gate opened by reset clocks the crossing's data register during a
-       transfer and changes the word that the other side is sampling.
+       transfer and changes the word that the other side is sampling. A data
+       register whose load enable takes ``hresetn`` directly fails the same way
+       when the pin falls close to a loading ``hclk`` edge. Some of its flops
+       load and others do not, and the request can still rise.
      - high
      - The crossing's data registers hold through plain enables and never sit
-       on a gate that reset opens. They do not load while the sender is in
-       reset.
+       on a gate that reset opens. ``hresetn`` passes a two-flop synchronizer,
+       and the configuration data register loads only at a clean ``hclk`` edge
+       outside that synchronized reset and holds until the acknowledge falls.
+       Each receiver captures only a request that it has seen rise after its
+       own reset.
      - xfer_sweep, rst_fabric, the crossing clock check
        (``check_crossing_clocks.tcl``): every held data register of both
-       crossings is clocked from the port through buffers only, 151 registers
-       on the top database; seen to fail on a copy with one register moved
-       behind a clock gate
+       crossings is clocked from the port through buffers only; seen to fail
+       on a copy with one register moved behind a clock gate. The reset path
+       check (``check_reset_paths.py``, after the top's synthesis): no crossing
+       register input takes ``hresetn`` other than through the synchronizer;
+       seen to fail on the netlist of the earlier RTL, where 90 register inputs
+       took the pin
+   * - S7
+     - After a long ``hresetn`` the core's status request, raised before the
+       reset, is captured as soon as it ends, so ``ROWS_DONE`` reads a count
+       from before the reset.
+     - medium
+     - The ``hclk`` side's status receiver acknowledges without capture a
+       request that is high before it has seen it low after its reset, and the
+       next snapshot is taken after the reset.
+     - rst_fabric_status (``hresetn`` of 100 to 400 ``hclk`` cycles during
+       traffic, ``ROWS_DONE`` read from the first cycle after it)
+   * - S8
+     - ``hresetn`` returns INV_TOGGLE to 0 while the core's last invalidation
+       was at 1. With a fill outstanding, the reset values' copy and the
+       software's inverted toggle both arrive before the fill ends, the level
+       comparison drops the request, and ``STATUS.INV_DONE`` shows an
+       invalidation that never ran, so stale tiles hit.
+     - high
+     - A copy that inverts the toggle keeps an invalidation pending until one
+       runs, and the first copy after ``hresetn`` counts the toggle's reset
+       value 0 as done. The core reports INV_DONE unequal to its toggle while
+       one is pending, and the ``hclk`` side reads it unequal to INV_TOGGLE from
+       an inverting write until the second status transfer after that write's
+       transfer was acknowledged.
+     - inv_fabric (a fill outstanding across ``hresetn``, CTRL written first or
+       last after it, STATUS read from the cycle after the write)
 
    * - E1
      - The encoder rounds the planes it keeps to the nearest value, so a decoder

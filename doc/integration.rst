@@ -189,8 +189,9 @@ Resets, configuration and software
   requires. The resets may come alone or together, in any order. Their
   minimum lengths and what each one clears are in Trimline-RFC interface,
   section "Resets".
-- No core port takes or offers a transfer from the instant ``rst_n`` asserts,
-  and ``ahb_hreadyout`` stays high through ``hresetn``.
+- No core port takes or offers a transfer from the instant ``rst_n`` asserts.
+  ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the instant ``hresetn``
+  asserts, which may be at any time.
 - Software writes the configuration with ``CTRL.ENABLE`` set before traffic.
   After ``rst_n`` the engine fetches its copy by itself. After ``hresetn`` the
   registers are back at their reset values and software must configure the
@@ -200,7 +201,8 @@ Resets, configuration and software
   addressing").
 - After a frame buffer is rewritten, software inverts ``CTRL.INV_TOGGLE`` and
   waits until ``STATUS.INV_DONE`` equals it before reading the buffer again
-  (section "Tile directory").
+  (section "Tile directory"). This also holds after ``hresetn``, with a fill
+  outstanding or not, counting the inversion from the register's reset value 0.
 - ``LANE_CFG[31]`` selects the reconstruction point (section "Reconstruction
   point"). It comes with the ECO. The lanes of the closed database, whose views
   this note hands over, leave ``cfg_word[31]`` unread, so the bit acts only in

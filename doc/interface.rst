@@ -10,7 +10,8 @@ Conventions
 -----------
 
 * A transfer on a valid/ready pair happens at a rising ``clk`` edge where both
-  are high. Cycle ``n`` is the interval after edge ``n``.
+  are high. Cycle ``n`` is the interval after edge ``n``. A valid may fall, and
+  its payload change, before a transfer.
 * Bit ``i`` of a bus is its weight ``2**i``. Lane ``i`` (``u_lane_i``, west to
   east) owns bits ``64*i+63 : 64*i`` of every 512-bit bus and bits
   ``32*i+31 : 32*i`` of every 256-bit AXI data bus.
@@ -52,16 +53,27 @@ port                dir    width   description
 
 ``dbk_ready`` comes from a register. It is low while the core is in reset, while
 the core holds no valid configuration copy, while ``CTRL.ENABLE`` is 0 in the
-core's copy, and while the staging rings have no room. With ``CANDIDATES = 4``
-it is high in at most every second cycle. After a row with an odd beat count
-the pad slot takes one issue cycle (see the plan, section "Staging ring"), and
-with beats offered back to back ``dbk_ready`` is then low for one cycle.
-At most nine rows can lie between their first beat and the address of their
-last burst, and at most eight bursts can wait for their write responses. Rows
-of 16 beats or more never reach these bounds. Shorter rows can, when the fabric
-is slow to respond (one-beat rows once a write response takes more than about
-three cycles after ``WLAST``), and ``dbk_ready`` then also falls until a slot
-frees.
+core's copy, and while the staging rings have no room. It follows the copy one
+cycle later. With ``CANDIDATES = 4`` it is high in at most every second cycle.
+After a row with an odd beat count the pad slot takes one issue cycle (see the
+plan, section "Staging ring"). With beats offered back to back, ``dbk_ready``
+is low for one cycle for each pad slot, at once or, while the skid buffer has
+room, some beats later.
+
+At most nine rows can lie between the exit of their first beat from the skid
+buffer and the decision of their last burst, and at most eight bursts can wait
+for their write responses. When either bound is reached, ``dbk_ready`` falls
+until a slot frees. The ports can show more rows between an accepted first beat
+and the AW transfer of the row's last burst, because rows wait in the skid
+buffer ahead of the bound and decided bursts wait for ``AWREADY`` behind it
+(for example 13, with one- and two-beat rows and ``AWREADY`` low now and then).
+
+With the fabric always ready the only loss is the pad slot, except that a run
+of rows shorter than 16 beats after a longer row can reach the row bound. Rows
+whose bursts all carry 16 beats keep the full rate with the write response up
+to 100 cycles after ``WLAST``. A short last burst lowers that figure, to 40
+cycles for rows of 18 beats and about three cycles for one-beat rows (plan,
+section "Write engine").
 
 Motion compensation (``mc_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,15 +94,18 @@ aligned to 256 bytes. Pixels are returned exactly once for each accepted
 request, in request order. ``mc_pix_valid`` has no ready: motion compensation
 takes every beat.
 
-For a hit with no miss outstanding, a request accepted in cycle ``n`` (valid and
-ready high before edge ``n+1``) has ``mc_pix_valid`` high in cycle ``n+9``.
-The bound that motion compensation schedules on is 10 cycles.
+A hit accepted in cycle ``n`` (valid and ready high before edge ``n+1``), after
+the last R beat of every earlier miss's fill, has ``mc_pix_valid`` high in
+cycle ``n+9``. The bound that motion compensation schedules on is 10 cycles.
 
 ``mc_req_ready`` comes from a register. It is low while the core is in reset,
 without a valid configuration copy, with ``CTRL.ENABLE`` at 0, and from the
 cycle after a miss is found until the miss's fill has been written and the
-missed request has been issued as a hit. At most one further request can be
-accepted after the one that misses; it waits and is served after the fill.
+missed request has been issued as a hit. It follows the copy one cycle later.
+At most one further request can be accepted after the one that misses. It waits
+and is served after the fill. After a fill, ``mc_req_ready`` is high again from
+cycle ``r + 2`` and the missed request's pixels come in cycle ``r + 9``, ``r``
+being the edge that takes the fill's last R beat.
 
 Memory fabric (``axi_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,18 +173,21 @@ complete with no wait state and OKAY. An access to an unmapped offset, or a
 write to a read-only register, gets the two-cycle ERROR response and changes
 nothing.
 
-``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the first ``hclk`` edge
-of ``hresetn``, through the reset and in the first cycle after it. The address
-phase register is reset by ``hresetn`` directly (AHB-Lite releases it
-synchronously), so a transfer in the first cycle after ``hresetn`` rises is
-taken and completes normally.
+``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the instant ``hresetn``
+asserts, through the reset and in the first cycle after it. The slave's
+data-phase registers are reset through a synchronizer but released by
+``hresetn`` itself, which AHB-Lite releases synchronously, so a transfer in the
+first cycle after ``hresetn`` rises is taken and completes normally.
 
 Registers
 ---------
 
 All registers are in the ``hclk`` domain. Writable registers are copied to the
 core as one configuration word set (see "Configuration crossing"). Read-only
-registers show the core's status as of its last status transfer.
+registers show the core's status as of its last status transfer. A read shows
+the core's status of at most 32 ``hclk`` cycles before its data phase. After
+either reset, reads show a state from after the reset within 32 ``hclk`` cycles
+of its end.
 
 =======  ==============  ====  ===========  ===================================================
 offset   name            acc   reset        fields
@@ -177,8 +195,8 @@ offset   name            acc   reset        fields
 0x00     ``CTRL``        RW    0x00000000   [0] ENABLE, [8] INV_TOGGLE, other bits read 0
 0x04     ``LANE_CFG``    RW    0x000000FF   the lanes' ``cfg_word``, all 32 bits stored
 0x08     ``BASE_LO``     RW    0x00000000   [31:9] frame base address bits 31:9, [8:0] read 0
-0x0C     ``BASE_HI``     RW    0x00000000   [7:0] frame base address bits 39:32
-0x10     ``ROW_PITCH``   RW    0x00000000   [15:0] row pitch in units of 512 bytes
+0x0C     ``BASE_HI``     RW    0x00000000   [7:0] frame base address bits 39:32, other bits read 0
+0x10     ``ROW_PITCH``   RW    0x00000000   [15:0] row pitch in units of 512 bytes, other bits read 0
 0x14     ``STATUS``      RO    0x00000000   see below
 0x18     ``ROWS_DONE``   RO    0x00000000   rows whose last write response has returned
 0x1C     ``ERRORS``      RO    0x00000000   [15:0] write error responses, [31:16] read error responses
@@ -186,9 +204,9 @@ offset   name            acc   reset        fields
 
 ``STATUS`` fields: [0] CONFIGURED (the core holds a configuration copy),
 [1] ENABLED (the core holds a copy with ENABLE set), [2] WRITE_ERROR,
-[3] READ_ERROR (both sticky until ``rst_n``), [4] FILL_BUSY (a tile fill is
-outstanding), [8] INV_DONE (the INV_TOGGLE value of the last completed
-invalidation, 0 after ``rst_n``).
+[3] READ_ERROR (both sticky until ``rst_n``), [4] FILL_BUSY (from the cycle
+after a miss until its request is issued after the fill), [8] INV_DONE (see
+"Tile directory").
 
 ``LANE_CFG`` fields: [7:0] PLANE_ENABLE, one bit for each start plane; start
 plane 7 is always searched, whatever its bit. [30:8] are stored and sent to the
@@ -205,9 +223,9 @@ Frame addressing
 A row is the run of deblocking beats up to and including one with
 ``dbk_row_end``, at most 2**20 - 1 beats. Row ``k`` of a frame (``k`` counts
 from 0 after each ``dbk_frame_end``, and from 0 after ``rst_n``, modulo 2**16)
-starts at ``BASE + k * ROW_PITCH * 512``. ``BASE`` and ``ROW_PITCH`` are those of
-the core's configuration copy current at the edge that accepts the row's first
-beat. Beat ``j`` of the row, its ``j``-th accepted beat, is written as one
+starts at ``(BASE + k * ROW_PITCH * 512) modulo 2**40``. ``BASE`` and
+``ROW_PITCH`` are those of the core's configuration copy current at the edge
+that accepts the row's first beat. Beat ``j`` of the row, its ``j``-th accepted beat, is written as one
 32-byte AXI beat at ``row start + 32 * j``: lane ``i``'s compressed word of
 block ``i`` on bits ``32*i+31 : 32*i``.
 
@@ -238,13 +256,27 @@ is left invalid, the missed request still returns the pixels decoded from the
 data received, and the error is counted.
 
 An invalidation clears all 64 entries. Software asks for one by inverting
-``CTRL.INV_TOGGLE``. The core carries it out whenever its copy's INV_TOGGLE
-differs from INV_DONE and no fill is outstanding (otherwise as soon as the fill
-ends), and then sets ``STATUS.INV_DONE`` equal to the toggle. Since INV_DONE is
-0 after ``rst_n``, the first copy after it with INV_TOGGLE at 1 runs an
-invalidation of the already empty directory. Requests accepted before the
-invalidation completes may be served from the old entries. Software must
-invalidate after a frame buffer is rewritten and before it is read again.
+``CTRL.INV_TOGGLE`` and then waits until ``STATUS.INV_DONE`` equals it. Software
+must invalidate after a frame buffer is rewritten and before it is read again.
+
+The core keeps an invalidation pending from every copy that changes INV_TOGGLE
+until one runs. The first copy after ``hresetn`` restarts the toggle from its
+reset value 0, which counts as done, so an invalidation runs after ``hresetn``
+when that copy changes the toggle or brings it at 1. It runs between two
+requests, at once with no fill outstanding and otherwise after the fill's last
+R beat. It acts on every request accepted after the copy that asks for it
+arrives or, with a fill outstanding then, after that fill's last R beat.
+Requests accepted earlier may be served from the old entries. While an
+invalidation is pending the core reports INV_DONE as the inverse of its copy's
+toggle, and otherwise as the toggle of the last invalidation, which is 0 after
+``rst_n``. The first copy after ``rst_n`` with INV_TOGGLE at 1 therefore runs
+an invalidation of the already empty directory.
+
+After a write that inverts ``CTRL.INV_TOGGLE``, ``STATUS.INV_DONE`` reads as the
+inverse of ``CTRL.INV_TOGGLE`` until the second status transfer after the core
+has acknowledged the configuration transfer that carried the write. No status
+snapshot older than the copy can then show the inversion as done, and the
+procedure above holds after ``hresetn`` as well, with a fill outstanding or not.
 
 Reconstruction point
 --------------------
@@ -298,23 +330,18 @@ The plan's worked example, every sample 200, decodes to 208 and 216.
 A pixel beat with ``mc_pix_valid`` high in cycle ``m`` is decoded in all eight
 lanes under MIDPOINT of the configuration copy that the core holds in cycle
 ``m - 5``, for hits and for requests served after a fill alike. A write that
-changes MIDPOINT reaches the copy at a ``clk`` edge more than one ``hclk``
-cycle and at most 16 ``hclk`` cycles (32 ns) after the ``hclk`` edge that ends
-its data phase. The bound covers a transfer of an earlier write still in the
-crossing and one extra cycle in each of its four synchronizers. At the ports
-that gives three cases:
+changes MIDPOINT reaches the copy within the window of section "Configuration
+crossing". With ``E`` the ``hclk`` edge that ends the write's data phase, that
+gives three cases at the ports:
 
-* a beat whose cycle ``m - 5`` begins within one ``hclk`` cycle of that edge,
-  or before it, is decoded under the old value;
-* a beat whose cycle ``m - 5`` begins more than 32 ns after it is decoded under
-  the new value;
+* a beat whose cycle ``m - 5`` begins before ``E`` or within one ``hclk`` cycle
+  after it is decoded under the old value;
+* a beat whose cycle ``m - 5`` begins more than 32 ns after ``E`` is decoded
+  under the new value;
 * the beats in between change over once, in return order.
 
-A value that is overwritten within the window may never reach the copy. After
-``hresetn`` the copy returns to 0 in the same way, counted from the ``hclk``
-edge at which the reset ends. After ``rst_n`` the ports open only with a fresh
-copy, so every request accepted then is decoded under the value that the copy
-brought.
+After ``rst_n`` the ports open only with a copy loaded after the reset, so
+every request accepted then is decoded under the value that the copy brought.
 
 Where requests meet
 -------------------
@@ -332,22 +359,24 @@ a drain read and a row write on one lane        the read wins, whichever staging
                                                 register (drain reads come only in odd cycles,
                                                 so the next cycle is free)
 a configuration write during traffic            ENABLE, PLANE_ENABLE and INV_TOGGLE act when the
-                                                copy arrives; blocks already inside the lanes may
-                                                be coded under either ``cfg_word`` (order free),
-                                                and with ``CANDIDATES = 4`` a block may have
-                                                planes 0 to 3 searched under the old value and
-                                                planes 4 to 6 under the new; BASE and ROW_PITCH
-                                                apply to rows whose first beat is accepted after
-                                                the copy arrives
+                                                copy arrives; a block accepted after the copy
+                                                arrives is coded under the new ``cfg_word``, an
+                                                earlier one under either (order free), and with
+                                                ``CANDIDATES = 4`` a block may have planes 0 to 3
+                                                searched under the old value and planes 4 to 6
+                                                under the new; BASE and ROW_PITCH apply to rows
+                                                whose first beat is accepted after the copy
+                                                arrives
 ENABLE cleared during traffic                   no further beat or request is accepted; beats
                                                 and requests already accepted, with their fills,
                                                 are finished
-an invalidation during traffic                  takes effect between two requests; which of the
-                                                requests in flight see it is free
+an invalidation during traffic                  takes effect between two requests, for the
+                                                requests that section "Tile directory" gives;
+                                                which of the earlier requests see it is free
 a change of ``LANE_CFG[31]`` during traffic     each pixel beat is decoded under one value in all
                                                 eight lanes, and the beats change over once, in
                                                 return order, within the window of section
-                                                "Reconstruction point"
+                                                "Configuration crossing"
 a row write and a tile fetch of the same row    order free at the fabric; software waits for
                                                 ``ROWS_DONE`` (see "Frame addressing")
 ``rst_n`` during a transfer                     see "Resets"
@@ -362,13 +391,19 @@ value as it was. When the crossing is idle (request and the synchronized
 acknowledge both low) and the set has changed or the core asks for a copy, the
 ``hclk`` side loads all RW registers into the crossing's data register and
 raises the request. The core captures the data once it sees the request and
-raises the acknowledge; the ``hclk`` side then drops the request and the core
-drops the acknowledge. The data register has no reset, is loaded only while
-request and acknowledge are both low and ``hresetn`` is high, and is never
-clock gated by the reset, so the core never samples a changing word.
+raises the acknowledge. The ``hclk`` side then drops the request and the core
+drops the acknowledge. The data register has no reset, is never clock gated by
+a reset, and holds from its load until the acknowledge falls, so the core never
+samples a changing word.
 
-Status crosses back the same way, continuously: the core loads a snapshot of
-the status registers whenever its crossing is idle.
+A write reaches the core's copy at a ``clk`` edge more than one ``hclk`` cycle
+and at most 16 ``hclk`` cycles (32 ns) after the ``hclk`` edge that ends its
+data phase. A value overwritten within that window may never reach the copy.
+After ``hresetn`` the copy returns to the reset values within the same window,
+counted from the ``hclk`` edge at which the reset ends.
+
+Status crosses back the same way and without pause. The core loads a snapshot
+of its status whenever its side of the crossing is idle and it is out of reset.
 
 Resets
 ------
@@ -379,29 +414,46 @@ reset                  minimum length      effect
 ``rst_n`` alone        16 ``clk`` cycles   every core control and valid register is cleared, the
                                            staging rings are emptied, the directory is invalidated,
                                            counters and sticky errors clear and the core's
-                                           configuration copy is dropped. The AXI port is reset
-                                           with the fabric. The ``hclk`` side keeps its registers.
-``hresetn`` alone      4 ``hclk`` cycles   the registers return to their reset values; the core keeps
+                                           configuration copy is dropped. Requests accepted before
+                                           it return no pixels, and beats not yet written are lost.
+                                           The AXI port is reset with the fabric. The ``hclk`` side
+                                           keeps its registers.
+``hresetn`` alone      4 ``hclk`` cycles   the registers return to their reset values. The core keeps
                                            running on its copy until the ``hclk`` side has sent the
-                                           reset values in a fresh transfer (ENABLE then 0)
+                                           reset values in a fresh transfer (ENABLE then 0). The
+                                           toggle restarts from 0 (see "Tile directory").
 both                   both minima         as both rows above
 =====================  ==================  ===========================================================
 
-``clk`` and ``hclk`` must run during their resets. The ``rst_n`` minimum covers
-the two-stage synchronizer, the registered reset tree to the lanes (four
-stages), the clock-gate latch cycle and margin for the lane pipelines.
+``clk`` and ``hclk`` must run during their resets. ``hclk`` may stop outside
+``hresetn``. The core keeps its copy, and status resumes when ``hclk`` runs
+again. The ``rst_n`` minimum covers the two-stage synchronizer, the registered
+reset tree to the lanes (four stages), the clock-gate latch cycle and margin for
+the lane pipelines.
+
+After its own reset, the receiver of each crossing (the core's for the
+configuration, the ``hclk`` side's for status) acknowledges without capture a
+request that is already high before it has seen it low. The sender then drops
+the request, and a transfer loaded after the reset follows, because the core
+still asks for a copy and always sends status. No transfer cut by either reset
+leaves a torn word in the core. The data register loads only at a clean
+``hclk`` edge outside the synchronized copy of ``hresetn`` and holds until the
+acknowledge falls, and the core captures only a request that it has seen rise
+after its own reset.
 
 After ``rst_n`` ends, ``dbk_ready`` and ``mc_req_ready`` stay low until the core
-has a fresh configuration copy with ENABLE set. The core asks for the copy by
-itself: while it has none, a level crosses to ``hclk`` and starts a transfer.
-One redundant transfer can follow it.
-A transfer cut by either reset never leaves a torn word in the core, because
-the data register holds until the acknowledge falls and loads only outside
-reset.
+holds a fresh copy with ENABLE set. While the core has no copy, a level crosses
+to ``hclk`` and starts a transfer. A request already raised when ``rst_n`` ends
+is acknowledged without capture and a fresh transfer follows, so the copy that
+opens the ports is always loaded after the reset, and a write made while
+``rst_n`` is low is in the first copy after it. With ``hresetn`` high, the core
+holds its fresh copy within 14 ``hclk`` cycles (28 ns) of the end of
+``rst_n``. The bound covers the request acknowledged without capture and one
+extra cycle in each synchronizer of the two round trips.
 
 After ``hresetn`` ends, the first AHB-Lite transfer is taken. Status reads show
-zeros until the first status transfer after the reset, within 32 ``hclk``
-cycles.
+zeros until the first status transfer after the reset, which carries a snapshot
+taken after it.
 
 Lane ports (``rfc_lane``)
 -------------------------

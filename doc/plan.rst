@@ -334,7 +334,14 @@ lanes' ``cmp_`` pins from edge ``n + 1`` and in their input registers at
   lockstep and share one pointer.
 - A beat leaves the skid buffer only while the ring has room and a row slot is
   free. When it cannot, the buffer fills and ``dbk_ready`` falls. The pad slot
-  holds the next beat in the buffer for one cycle in the same way.
+  holds the next beat in the buffer for one cycle in the same way, so while the
+  buffer has room the low cycle of ``dbk_ready`` can come some beats later.
+- There are nine row slots. A row holds one from the exit of its first beat
+  from the skid buffer to the decision of its last burst. Rows that wait in
+  the skid buffer before the slot, and decided bursts that wait for
+  ``AWREADY`` after it, do not count, so the ports can show more rows between
+  an accepted first beat and the AW transfer of the last burst (Trimline-RFC
+  interface, section "Deblocking").
 - Each skid entry is 561 bits. Besides the beat and its row and frame ends it
   carries ``BASE`` and ``ROW_PITCH`` as they stand at the beat's accepting edge,
   because a beat can wait there after a new configuration copy has arrived. A
@@ -369,12 +376,44 @@ the east end.
 - Each row starts at its own base, a multiple of 512 bytes, and bursts start
   every 512 bytes from it. A 4 KB page holds eight such bursts, and no burst
   crosses 4 KB.
+- Burst decisions follow the drain, and a 16-beat burst waits until its 16
+  beats are staged. After a long row the nine row slots therefore fill with
+  the short rows behind it, and the distributor stops even with the fabric
+  always ready. A 16-beat row followed by ten two-beat rows, repeated, takes
+  1,999 cycles for 1,506 beats and pad slots, and the mixes of one 6-beat row
+  with ten two-beat rows and of one 32-beat row with 14 two-beat rows lose
+  cycles too. Uniform rows of any length, and rows of 16 beats or more, lose
+  only the pad slot.
 - We allow eight bursts between the burst decision and the write response.
-  That is 128 beats, which keeps the drain at full rate for a write response
-  latency of up to about 128 cycles.
+  The slots count bursts, not beats, and a short last burst takes a slot for a
+  few beats. Rows whose bursts all carry 16 beats keep the drain at full rate
+  with the write response up to 100 cycles after ``WLAST``. A short last burst
+  lowers that figure (table below).
 - With one ID, write responses return in burst order. A row is done when
   the response of its last burst returns, and ``ROWS_DONE`` then counts up.
   Every B response with SLVERR or DECERR counts one write error.
+
+Measured at the ports with ``AWREADY`` and ``WREADY`` always high and each B
+response the given number of cycles after ``WLAST``, in blocks a cycle:
+
+==========  ====================  ===============
+row beats   B after ``WLAST``     blocks a cycle
+==========  ====================  ===============
+16          100                   8.0
+16          110                   7.62
+16          120                   7.13
+18          40                    8.0
+18          50                    7.58
+18          60                    6.75
+44          90                    8.0
+44          100                   7.88
+79          110                   7.90
+256         120                   8.0
+==========  ====================  ===============
+
+Rows of 79 beats lose only their pad slot at 110 cycles. Rows of 18 beats carry
+a two-beat burst in every second slot, so their bound is far lower than that
+of 16-beat rows.
 
 A drain read takes six edges from its read register to the W buffer. Edges
 count from the edge ``d`` at which the read register loads.
@@ -421,10 +460,17 @@ lookup of the request register's address takes one cycle.
 - With one fill outstanding at a time, ``axi_rready`` can stay high. An R beat
   that arrives with no fill outstanding is ignored. Every R beat with SLVERR or
   DECERR counts one read error.
-- An invalidation clears the 64 valid bits at once, between two requests. It
-  runs whenever the copy's INV_TOGGLE differs from INV_DONE and no fill is
-  outstanding. INV_DONE resets to 0 with ``rst_n``, so the first copy after the
-  reset with INV_TOGGLE at 1 clears the empty directory once more.
+- An invalidation clears the 64 valid bits at once, between two requests. A
+  copy that changes INV_TOGGLE leaves an invalidation pending until one runs,
+  at once with no fill outstanding and otherwise after the fill's last R beat.
+  A toggle that two copies invert and restore during a fill therefore still
+  clears the directory. The copy that carries the flag of the first transfer
+  after ``hresetn`` sets the last invalidated toggle to 0, the register's reset
+  value, so a toggle of 1 in that copy also asks for an invalidation.
+- While an invalidation is pending the core reports INV_DONE as the inverse of
+  its copy's toggle, and otherwise as the toggle of the last invalidation. That
+  resets to 0 with ``rst_n``, so the first copy after the reset with INV_TOGGLE
+  at 1 clears the empty directory once more.
 - While ENABLE is 0 no request is accepted, but requests already accepted,
   and their fills, are still finished. The distributor likewise still issues
   the beats it holds.
@@ -445,16 +491,38 @@ four-phase handshake.
 
 - The ``hclk`` side loads the data register and raises the request when the set
   has changed or the core asks for a copy, the request is low, the synchronized
-  acknowledge is low and it is out of reset. Any write to a writable register
-  marks the set as changed, even one that leaves the value as it was.
+  acknowledge is low and its synchronized reset has released (section
+  "Resets"). Any write to a writable register marks the set as changed, even
+  one that leaves the value as it was.
 - The core synchronizes the request in two stages, captures the data into its
   copy and raises the acknowledge. The request then falls, and the core drops
   the acknowledge once it sees that.
 - The data register has no reset and holds until the acknowledge falls, so the
-  core never samples a changing word. Either reset alone clears only its own
-  side's request or acknowledge.
+  core never samples a changing word. Its load enable takes the synchronized
+  reset, not the pin, so it loads only at a clean ``hclk`` edge. Either reset
+  alone clears only its own side's request or acknowledge.
+- A receiver leaves its reset unarmed. A request that is high before the
+  receiver has seen it low can carry a word loaded before the reset ended (for
+  the core, one older than a write made during ``rst_n``), so it is
+  acknowledged without capture. The sender then drops it, and because the core
+  still asks for a copy and always sends status, a transfer loaded after the
+  reset follows.
+- A write reaches the copy at most 16 ``hclk`` cycles (32 ns) after its data
+  phase ends (Trimline-RFC interface, section "Configuration crossing"). The
+  bound covers a transfer of an earlier write still in the crossing and one
+  extra cycle in each of its four synchronizers.
+- The configuration word carries one bit beyond the registers. It is set in
+  the first transfer after ``hresetn`` and tells the core that INV_TOGGLE
+  restarted from 0 (section "Tile manager").
 - Status crosses back in the same way, with the core as sender. The core loads a
   snapshot whenever its side is idle and it is out of reset.
+- After a write that inverts INV_TOGGLE, ``STATUS.INV_DONE`` reads as the
+  inverse of INV_TOGGLE until the second status transfer after the core has
+  acknowledged the configuration transfer that carried the write. The first
+  such transfer can hold a snapshot loaded just before the core captured the
+  copy, and the second cannot, so no snapshot older than the copy shows the
+  inversion as done. Software keeps the procedure of the interface note and
+  needs no further field.
 - The slave takes a transfer on ``ahb_htrans[1]``, so BUSY is treated as IDLE.
   ``ahb_hrdata`` is 0 outside the data phase of a read.
 
@@ -473,12 +541,19 @@ registered tree, which releases two cycles after the centre's synchronizer. A re
 (two at the centre, one under each lane and one in the lane) carries the reset
 to the lanes.
 
-The ``hclk`` domain is reset by ``hresetn`` directly, without a synchronizer,
-because AHB-Lite releases it synchronously to ``hclk``. ``ahb_hreadyout`` and
-``ahb_hresp`` come from the error response registers, which the reset clears
-at its first ``hclk`` edge. The slave therefore shows OKAY and ready from that
-edge on. The first transfer after the reset is taken, because no synchronizer
-delays the release.
+``hresetn`` can assert at any instant, so no register takes the pin alone. It
+passes a two-flop synchronizer without an asynchronous clear, whose output
+asserts and releases at ``hclk`` edges two cycles after the pin. That
+synchronized reset clears the crossing logic of the ``hclk`` side: the
+configuration sender's request and the load of its data register, the status
+receiver, the status register and the changed flag. The AHB-Lite data-phase
+registers and the configuration registers take a reset that asserts with the
+synchronized one and releases with the pin itself. AHB-Lite releases
+``hresetn`` synchronously to ``hclk``, so the first transfer after the reset is
+taken and completes normally. The pin itself forces ``ahb_hreadyout`` high and
+``ahb_hresp`` OKAY from the instant the reset asserts, since AHB-Lite lets
+``hresetn`` assert asynchronously. The two core reset synchronizers are the only flops with
+asynchronous clears.
 
 ========================  =================================================  ==========
 reset                     effect                                             minimum
@@ -489,7 +564,8 @@ reset                     effect                                             min
 ``hresetn`` alone         returns the registers to their reset values and    4 ``hclk``
                           clears the ``hclk`` side of both handshakes. The
                           set counts as changed and the reset values cross
-                          in a fresh transfer.
+                          in a fresh transfer, which asks the core for an
+                          invalidation.
 both                      as both rows, in any order and overlap             both
 ========================  =================================================  ==========
 
@@ -500,16 +576,21 @@ The minimum lengths come from what each reset must pass through.
   margin for the lane pipelines, for 16. The margin also covers the status
   handshake, whose ``hclk`` side drops its acknowledge within 4 ``hclk`` cycles
   (8 ``clk`` cycles) of the core's request falling.
-- Under ``hresetn`` the request clears at the first edge. The core sees it fall
-  and drops the acknowledge within 4 ``clk`` cycles (2 synchronizer stages, the
-  acknowledge register and one cycle of phase), which is 2 ``hclk`` cycles. One
-  more ``hclk`` cycle lets the low acknowledge settle in the ``hclk``
-  synchronizer, for 4. The first transfer after the reset then starts from an
+- Under ``hresetn``, edges count from the first ``hclk`` edge at which the pin
+  is low. The synchronized reset reaches the sender by the third edge at the
+  latest, and the request clears there. The core sees it fall and drops the
+  acknowledge within 4 ``clk`` cycles (2 synchronizer stages, the acknowledge
+  register and one cycle of phase), which is 2 ``hclk`` cycles. One more
+  ``hclk`` cycle lets the low acknowledge settle in the ``hclk`` synchronizer,
+  so the handshake is idle after the sixth edge. With the pin low for 4
+  ``hclk`` cycles the synchronized reset releases after the sixth edge, two
+  edges after the pin, and the first transfer after the reset starts from an
   idle handshake.
 
 After ``rst_n`` ends the ports stay closed until a fresh configuration copy with
 ENABLE has arrived. While the core has no copy, a level crosses to ``hclk`` and
-starts a transfer. One redundant transfer can follow it. ``dbk_ready`` and
+starts a transfer. A request already raised when ``rst_n`` ends is acknowledged
+without capture and a fresh transfer follows. ``dbk_ready`` and
 ``mc_req_ready`` rise only after the copy is captured, and no block is coded or
 written under a stale or empty configuration.
 
@@ -691,8 +772,8 @@ Scan is full scan with mux-D flops.
   ``test_mode``.
 
 Chains never mix clocks, and none ends on a synchronizer's first stage. The
-reset synchronizer's flops have asynchronous clears. They are not scan flops
-and stay off the chains.
+core reset synchronizers' flops have asynchronous clears. They are not scan
+flops and stay off the chains.
 
 Floorplan
 ---------
@@ -942,12 +1023,13 @@ with the fabric and motion compensation always ready, and each must be at least
 - ``decompress_blocks_per_cycle`` counts the blocks returned over a run of
   hits.
 
-The drain matches the input rate. Under these conditions the only loss on
-compression is the pad slot. A row of ``B`` beats with ``B`` odd takes
-``B + 1`` cycles, so rows of 79 beats or more hold 8 x 79 / 80 = 7.9. Hits take
-one request a cycle and one tile buffer read a lane a cycle, which is eight
-blocks a cycle. At ``CANDIDATES = 4`` compression is four blocks a cycle, and
-that run checks only that every block arrives.
+The drain matches the input rate. With the fabric always ready the only loss
+is the pad slot, except that a run of rows shorter than 16 beats after a longer
+row can reach the row bound (section "Write engine"). A row of ``B`` beats with
+``B`` odd takes ``B + 1`` cycles, so rows of 79 beats or more hold
+8 x 79 / 80 = 7.9. Hits take one request a cycle and one tile buffer read a
+lane a cycle, which is eight blocks a cycle. At ``CANDIDATES = 4`` compression
+is four blocks a cycle, and that run checks only that every block arrives.
 
 RTL freeze
 ----------
@@ -962,6 +1044,11 @@ lane budgets in context are matters of the floorplan, the clock tree and the
 flow, and the lane's five surviving mutants change no value that the
 specification defines. From here the RTL changes only as an ECO: a patch
 applied to a copy of the frozen sources, with its own sign-off configuration.
+
+One later change was made to the frozen top, because it gave wrong data under
+legal input: the repair of the resets and crossings at commit ab6cc39 (section
+"Resets"). It changes no lane file and no port, and the top was laid out
+again from it.
 
 Reconstruction point ECO
 ------------------------
