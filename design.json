@@ -80,11 +80,7 @@
       "+test=rst_both +seed=9",
       "+test=xfer_sweep +seed=10",
       "+test=gaps +seed=11",
-      "+test=tiles +seed=12",
-      "+test=rst_core_write +seed=13",
-      "+test=rst_core_copy +seed=14",
-      "+test=rst_fabric_status +seed=15",
-      "+test=inv_fabric +seed=16"
+      "+test=tiles +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -70,10 +70,10 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 # hresetn forces ahb_hreadyout high and ahb_hresp OKAY without a register, from the
-# instant it asserts. Timed to the clock, that path would have the bus's two 1 ns
-# budgets and nothing for the gates between, and no edge of ours samples the
-# assertion. It keeps both budgets and gets 300 ps for the gates and wires.
-set_max_delay 2300 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
+# instant it asserts, which may be at any time. Its release changes neither output,
+# because both error registers are cleared through the reset (the bench's AHB master
+# asserts this at every release), so no clock edge times this path.
+set_false_path -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # TEST
 # Chains 0 to 15 shift on clk and chain 16 on hclk

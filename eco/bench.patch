@@ -283,7 +283,7 @@
      initial_reset();
      case (test)
        "workload": test_workload();
-@@ -679,6 +689,8 @@
+@@ -689,6 +699,8 @@
        "rst_fabric_status": test_rst_fabric_status();
        "inv_fabric": test_inv_fabric();
        "c4": test_c4();
@@ -292,7 +292,7 @@
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_test();
-@@ -1786,6 +1798,129 @@
+@@ -1796,6 +1808,129 @@
      end
    endtask
  

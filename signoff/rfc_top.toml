@@ -59,7 +59,7 @@ reason = "the core reset asserts asynchronously and is released through the two-
 scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
-reason = "AHB-Lite releases hresetn synchronously to hclk and lets it assert at any instant: the release is timed as a bus input into the bus registers, whose reset asserts only after the two-flop synchronizer u_regs.u_reset_sync; the crossing logic takes the synchronizer's output alone; the pin forces ahb_hreadyout and ahb_hresp without a register; scripts/check_reset_paths.py checks that the pin reaches neither crossing's request, acknowledge or load enable"
+reason = "AHB-Lite releases hresetn synchronously to hclk and lets it assert at any instant: the release is timed as a bus input into the bus registers, whose reset asserts only after the two-flop synchronizer u_regs.u_reset_sync; the crossing logic takes the synchronizer's output alone; the pin forces ahb_hreadyout and ahb_hresp without a register, on a path set false since only the assertion acts there; scripts/check_reset_paths.py checks that the pin reaches neither crossing's request, acknowledge or load enable"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -109,8 +109,22 @@ module rfc_ahb_master (
 
   always @(negedge hresetn) begin
     #0.001;
-    if (reset_acted && ahb_hreadyout !== 1'b1) begin
-      $display("ERROR %0t ahb: hreadyout %b as hresetn asserts", $realtime, ahb_hreadyout);
+    if (reset_acted && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      $display("ERROR %0t ahb: hreadyout %b hresp %b as hresetn asserts", $realtime, ahb_hreadyout, ahb_hresp);
+      error_count++;
+    end
+  end
+
+  // The release of hresetn must change neither response output: the SDC sets the path
+  // from the pin to them false, since only the reset's asynchronous assertion acts on them
+  always @(posedge hresetn) begin
+    if (reset_acted && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      $display("ERROR %0t ahb: hreadyout %b hresp %b before hresetn is released", $realtime, ahb_hreadyout, ahb_hresp);
+      error_count++;
+    end
+    #0.001;
+    if (reset_acted && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      $display("ERROR %0t ahb: hreadyout %b hresp %b as hresetn is released", $realtime, ahb_hreadyout, ahb_hresp);
       error_count++;
     end
   end

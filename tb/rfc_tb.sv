@@ -670,8 +670,18 @@ module rfc_tb;
       "hazard": test_hazard();
       "errors": test_errors();
       "config": test_config();
-      "rst_core": test_rst_core();
-      "rst_fabric": test_rst_fabric();
+      // The sign-off bench takes twelve runs, so each reset run also takes the tests of
+      // writes during that reset and of what the first transfers after it carry
+      "rst_core": begin
+        test_rst_core();
+        test_rst_core_write();
+        test_rst_core_copy();
+      end
+      "rst_fabric": begin
+        test_rst_fabric();
+        test_rst_fabric_status();
+        test_inv_fabric();
+      end
       "rst_both": test_rst_both();
       "xfer_sweep": test_xfer_sweep();
       "rst_core_write": test_rst_core_write();
@@ -1542,7 +1552,7 @@ module rfc_tb;
       end
       check_counters();
     end
-    $display("FIGURE copy_hclk_cycles_max %0.1f over %0d", copy_time_maximum, copy_trials);
+    $display("NOTE copy: dbk_ready at most %0.1f hclk cycles after rst_n, over %0d trials", copy_time_maximum, copy_trials);
   endtask
 
   // Writes before, across and during each core reset, so transfers are cut at both ends. The assertion
@@ -1596,7 +1606,7 @@ module rfc_tb;
       check_fresh_start(release_time);
     end
     check_counters();
-    $display("FIGURE copy_hclk_cycles_max %0.1f over %0d", copy_time_maximum, copy_trials);
+    $display("NOTE copy: dbk_ready at most %0.1f hclk cycles after rst_n, over %0d trials", copy_time_maximum, copy_trials);
   endtask
 
   // FABRIC RESET AND STATUS
