@@ -40,6 +40,9 @@ register port        ``ahb_``  west    ``hclk``  1.0 ns       1.0 ns
   all band registers at each corner (see "Clocks").
 - ``rst_n`` has the same 400 ps, counted from the clock edge at the pin, and is
   bounded by a 1 ns maximum delay with no hold check.
+- ``hresetn`` has the register port's 1.0 ns, for its release. Its path to
+  ``ahb_hreadyout`` and ``ahb_hresp`` is set false, since only its asynchronous
+  assertion acts on them.
 
 The engine is an AXI4 master with 256-bit data, 40-bit addresses and one ID in
 each direction. ID, size, burst, cache, protection, lock, QoS and strobe
