@@ -283,16 +283,16 @@
      initial_reset();
      case (test)
        "workload": test_workload();
-@@ -689,6 +699,8 @@
-       "rst_fabric_status": test_rst_fabric_status();
+@@ -691,6 +701,8 @@
        "inv_fabric": test_inv_fabric();
+       "rst_fabric_cut": test_rst_fabric_cut();
        "c4": test_c4();
 +      "midpoint_ends": test_midpoint_ends();
 +      "midpoint_switch": test_midpoint_switch();
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_test();
-@@ -1796,6 +1808,129 @@
+@@ -1848,6 +1860,129 @@
      end
    endtask
  

@@ -279,6 +279,32 @@ module rfc_ahb_master (
     check_response(1);
   endtask
 
+  // The address phase of a write whose data phase the caller cuts with hresetn. On return
+  // the edge that takes the address phase has passed and the data bus carries the value;
+  // the shadow keeps what it held, since a cut write must change nothing.
+  task automatic write_address_phase(input logic [7:0] address, input logic [31:0] data);
+    @(posedge hclk);
+    #(HOLD_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = NONSEQ;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    @(posedge hclk);
+    #(HOLD_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+  endtask
+
+  // A master in reset drives IDLE, and here a data bus of zeros
+  task automatic bus_in_reset();
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = '0;
+  endtask
+
   // A write the slave must ignore: not selected, or IDLE or BUSY
   task automatic write_ignored(input logic [7:0] address, input logic [31:0] data,
                                input logic select, input logic [1:0] transfer);

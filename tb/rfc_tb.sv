@@ -681,6 +681,7 @@ module rfc_tb;
         test_rst_fabric();
         test_rst_fabric_status();
         test_inv_fabric();
+        test_rst_fabric_cut();
       end
       "rst_both": test_rst_both();
       "xfer_sweep": test_xfer_sweep();
@@ -688,6 +689,7 @@ module rfc_tb;
       "rst_core_copy": test_rst_core_copy();
       "rst_fabric_status": test_rst_fabric_status();
       "inv_fabric": test_inv_fabric();
+      "rst_fabric_cut": test_rst_fabric_cut();
       "c4": test_c4();
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1611,6 +1613,56 @@ module rfc_tb;
 
   // FABRIC RESET AND STATUS
   // ROWS_DONE read back to back from the first cycle after a long hresetn, with rows completing all along
+  // WRITE CUT BY HRESETN
+  // hresetn asserts 0.3 ns after the edge that takes a write's address phase, so the
+  // data phase ends with the pin low and the master drives a data bus of zeros. The
+  // write must change nothing: rows accepted during the reset go to the base from
+  // before (the write checker holds that set until the release), and a cut CTRL write
+  // must not close the ports while the core keeps its copy through the reset.
+  task automatic test_rst_fabric_cut();
+    logic [39:0] base;
+    base = 40'h15_02AF_5000;
+    u_axi.set_behaviour(100, 100, 100, 100, 1, 4, 2, 4, 0, 0);
+    u_dbk.gap_percent = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      int unsigned beats_half;
+      int unsigned rows_before;
+      string what;
+      what = (kind == 0) ? "BASE_LO" : "CTRL";
+      configure(32'h1, 32'h0000_00FF, base, 16'd1);
+      wait_ready(2000);
+      for (int row = 0; row < 200; row++) begin
+        u_dbk.queue_row(4, row % 64 == 63);
+      end
+      wait_cycles(100);
+      rows_before = u_write.rows_completed;
+      if (kind == 0) begin
+        u_ahb.write_address_phase(BASE_LO, 32'h3D07_5C00);
+      end else begin
+        u_ahb.write_address_phase(CTRL, 32'h0000_0101);
+      end
+      #(0.3 - HOLD_NS);
+      hresetn = 1'b0;
+      u_ahb.bus_in_reset();
+      repeat (6) @(posedge hclk);
+      beats_half = u_dbk.accepted_beats;
+      repeat (6) @(posedge hclk);
+      #(HOLD_NS);
+      if (u_dbk.accepted_beats == beats_half) begin
+        fail($sformatf("no beat accepted in the last 6 hclk cycles of an hresetn that cut a %s write", what));
+      end
+      $display("NOTE cut %s write: %0d beats accepted in the reset's last 6 hclk cycles, %0d rows done before it",
+               what, u_dbk.accepted_beats - beats_half, rows_before);
+      hresetn = 1'b1;
+      @(posedge hclk);
+      check_reset_registers();
+      wait_status(32'h03, 32'h01, "reset contents after a cut write");
+    end
+    configure(32'h1, 32'h0000_00FF, base, 16'd1);
+    wait_written(40000);
+    check_counters();
+  endtask
+
   task automatic test_rst_fabric_status();
     logic [39:0] base;
     base = 40'h02_4000_0000;

@@ -79,6 +79,43 @@ module rfc_ahb_regs (
   assign ahb_hreadyout = ~error_first | ~hresetn;
   assign ahb_hresp = (error_first | error_second) & hresetn;
 
+  // PENDING WRITES
+  // A write is held for two hclk edges after its data phase ends and commits only if
+  // the synchronized reset, which then shows the pin as it was at that data phase's
+  // last edge, is high. A data phase that hresetn cuts therefore changes no register
+  // and nothing reaches the crossing; one whose end meets the pin's fall in the setup
+  // window is taken or cut as a whole, since one synchronized bit decides.
+  logic        pend1_valid;
+  logic        pend2_valid;
+  logic [2:0]  pend1_offset;
+  logic [2:0]  pend2_offset;
+  logic [31:0] pend1_data;
+  logic [31:0] pend2_data;
+  logic        commit;
+
+  always_ff @(posedge hclk) begin
+    if (!bus_rst_n) begin
+      pend1_valid <= 1'b0;
+      pend2_valid <= 1'b0;
+    end else begin
+      pend1_valid <= data_write;
+      pend2_valid <= pend1_valid;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (data_write) begin
+      pend1_offset <= data_offset;
+      pend1_data <= ahb_hwdata;
+    end
+    if (pend1_valid) begin
+      pend2_offset <= pend1_offset;
+      pend2_data <= pend1_data;
+    end
+  end
+
+  assign commit = pend2_valid & hresetn_synced;
+
   // CONFIGURATION REGISTERS
   logic enable;
   logic inv_toggle;
@@ -95,16 +132,16 @@ module rfc_ahb_regs (
       base_low <= '0;
       base_high <= '0;
       row_pitch <= '0;
-    end else if (data_write) begin
-      case (data_offset)
+    end else if (commit) begin
+      case (pend2_offset)
         3'd0: begin
-          enable <= ahb_hwdata[0];
-          inv_toggle <= ahb_hwdata[8];
+          enable <= pend2_data[0];
+          inv_toggle <= pend2_data[8];
         end
-        3'd1: lane_cfg <= ahb_hwdata;
-        3'd2: base_low <= ahb_hwdata[31:9];
-        3'd3: base_high <= ahb_hwdata[7:0];
-        3'd4: row_pitch <= ahb_hwdata[15:0];
+        3'd1: lane_cfg <= pend2_data;
+        3'd2: base_low <= pend2_data[31:9];
+        3'd3: base_high <= pend2_data[7:0];
+        3'd4: row_pitch <= pend2_data[15:0];
         default: ;
       endcase
     end
@@ -126,7 +163,7 @@ module rfc_ahb_regs (
     if (!hresetn_synced) begin
       changed <= 1'b1;
     end else begin
-      changed <= (changed & ~cfg_taken) | data_write;
+      changed <= (changed & ~cfg_taken) | commit;
     end
   end
 
@@ -191,7 +228,7 @@ module rfc_ahb_regs (
   inv_state_t inv_state;
   logic toggle_write;
 
-  assign toggle_write = data_write & (data_offset == 3'd0) & (ahb_hwdata[8] != inv_toggle);
+  assign toggle_write = commit & (pend2_offset == 3'd0) & (pend2_data[8] != inv_toggle);
 
   always_ff @(posedge hclk) begin
     if (!bus_rst_n) begin
@@ -210,29 +247,67 @@ module rfc_ahb_regs (
   end
 
   // READ DATA
+  // Reads show the newest write, pending or committed, and a pending write that
+  // inverts INV_TOGGLE already shows the inversion as not done
+  logic pend1_ctrl;
+  logic pend2_ctrl;
+  logic toggle_before_pend1;
+  logic toggle_view;
+  logic inversion_pending;
+  logic inv_done;
+
+  assign pend1_ctrl = pend1_valid & (pend1_offset == 3'd0);
+  assign pend2_ctrl = pend2_valid & (pend2_offset == 3'd0);
+  assign toggle_before_pend1 = pend2_ctrl ? pend2_data[8] : inv_toggle;
+  assign toggle_view = pend1_ctrl ? pend1_data[8] : toggle_before_pend1;
+  assign inversion_pending = (pend2_ctrl & (pend2_data[8] != inv_toggle))
+                           | (pend1_ctrl & (pend1_data[8] != toggle_before_pend1));
+  assign inv_done = ((inv_state == INV_SETTLED) & ~inversion_pending) ? status[69] : ~toggle_view;
+
   logic [31:0] status_word;
   logic [31:0] rows_done;
   logic [31:0] errors;
+  logic [31:0] field_mask;
+  logic [31:0] register_word;
 
-  logic inv_done;
-
-  assign inv_done = (inv_state == INV_SETTLED) ? status[69] : ~inv_toggle;
   assign status_word = {23'h0, inv_done, 3'h0, status[68:64]};
   assign rows_done = status[63:32];
   assign errors = status[31:0];
 
   always_comb begin
+    case (data_offset)
+      3'd0: field_mask = 32'h0000_0101;
+      3'd1: field_mask = 32'hFFFF_FFFF;
+      3'd2: field_mask = 32'hFFFF_FE00;
+      3'd3: field_mask = 32'h0000_00FF;
+      default: field_mask = 32'h0000_FFFF;
+    endcase
+  end
+
+  always_comb begin
+    if (pend1_valid & (pend1_offset == data_offset)) begin
+      register_word = pend1_data & field_mask;
+    end else if (pend2_valid & (pend2_offset == data_offset)) begin
+      register_word = pend2_data & field_mask;
+    end else begin
+      case (data_offset)
+        3'd0: register_word = {23'h0, inv_toggle, 7'h00, enable};
+        3'd1: register_word = lane_cfg;
+        3'd2: register_word = {base_low, 9'h000};
+        3'd3: register_word = {24'h0, base_high};
+        default: register_word = {16'h0, row_pitch};
+      endcase
+    end
+  end
+
+  always_comb begin
     ahb_hrdata = '0;
     if (data_read) begin
       case (data_offset)
-        3'd0: ahb_hrdata = {23'h0, inv_toggle, 7'h00, enable};
-        3'd1: ahb_hrdata = lane_cfg;
-        3'd2: ahb_hrdata = {base_low, 9'h000};
-        3'd3: ahb_hrdata = {24'h0, base_high};
-        3'd4: ahb_hrdata = {16'h0, row_pitch};
         3'd5: ahb_hrdata = status_word;
         3'd6: ahb_hrdata = rows_done;
-        default: ahb_hrdata = errors;
+        3'd7: ahb_hrdata = errors;
+        default: ahb_hrdata = register_word;
       endcase
     end
   end
