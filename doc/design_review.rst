@@ -220,6 +220,22 @@ reference model and the closed databases.
        transfer was acknowledged.
      - inv_fabric (a fill outstanding across ``hresetn``, CTRL written first or
        last after it, STATUS read from the cycle after the write)
+   * - S9
+     - The bus registers assert their reset from the two-flop synchronizer, so
+       for two ``hclk`` edges after ``hresetn`` falls they still complete a
+       data phase with whatever HWDATA the master drives in its reset. The
+       configuration sender then loads that set and raises a request of one
+       cycle, which the core captures: rows accepted during the reset are
+       written at a base that software never wrote, and a cut CTRL write can
+       close the ports.
+     - high
+     - A write is held for two edges after its data phase and commits only if
+       the synchronized reset shows the pin high at that data phase's last
+       edge. A cut write changes no register and marks nothing as changed, and
+       reads return the newest held write.
+     - rst_fabric_cut, also run inside rst_fabric (``hresetn`` 0.3 ns after the
+       edge that takes a write's address phase, BASE_LO and CTRL, HWDATA 0 in
+       the reset, rows offered through it)
 
    * - E1
      - The encoder rounds the planes it keeps to the nearest value, so a decoder

@@ -194,7 +194,9 @@ Resets, configuration and software
   section "Resets".
 - No core port takes or offers a transfer from the instant ``rst_n`` asserts.
   ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the instant ``hresetn``
-  asserts, which may be at any time.
+  asserts, which may be at any time. A write whose data phase has not ended
+  when ``hresetn`` asserts changes nothing, so the engine keeps working on the
+  configuration from before until the reset values reach it.
 - Software writes the configuration with ``CTRL.ENABLE`` set before traffic.
   After ``rst_n`` the engine fetches its copy by itself. After ``hresetn`` the
   registers are back at their reset values and software must configure the

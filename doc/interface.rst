@@ -174,10 +174,16 @@ write to a read-only register, gets the two-cycle ERROR response and changes
 nothing.
 
 ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the instant ``hresetn``
-asserts, through the reset and in the first cycle after it. The slave's
-data-phase registers are reset through a synchronizer but released by
-``hresetn`` itself, which AHB-Lite releases synchronously, so a transfer in the
-first cycle after ``hresetn`` rises is taken and completes normally.
+asserts, through the reset and in the first cycle after it. The slave holds
+each write for two ``hclk`` edges after its data phase ends and commits it to
+the register only if a synchronized copy of ``hresetn`` shows that the pin was
+high at that data phase's last edge. A transfer whose data phase has not ended
+when ``hresetn`` asserts changes nothing. Where the pin falls in the setup
+window of that edge, the write is taken or cut as a whole. Reads return the
+newest write, committed or still held. The slave's data-phase registers are
+reset through the synchronizer but released by ``hresetn`` itself, which
+AHB-Lite releases synchronously, so a transfer in the first cycle after
+``hresetn`` rises is taken and completes normally.
 
 Registers
 ---------
@@ -334,8 +340,8 @@ changes MIDPOINT reaches the copy within the window of section "Configuration
 crossing". With ``E`` the ``hclk`` edge that ends the write's data phase, that
 gives three cases at the ports:
 
-* a beat whose cycle ``m - 5`` begins before ``E`` or within one ``hclk`` cycle
-  after it is decoded under the old value;
+* a beat whose cycle ``m - 5`` begins before ``E`` or within three ``hclk``
+  cycles after it is decoded under the old value;
 * a beat whose cycle ``m - 5`` begins more than 32 ns after ``E`` is decoded
   under the new value;
 * the beats in between change over once, in return order.
@@ -396,7 +402,7 @@ drops the acknowledge. The data register has no reset, is never clock gated by
 a reset, and holds from its load until the acknowledge falls, so the core never
 samples a changing word.
 
-A write reaches the core's copy at a ``clk`` edge more than one ``hclk`` cycle
+A write reaches the core's copy at a ``clk`` edge more than three ``hclk`` cycles
 and at most 16 ``hclk`` cycles (32 ns) after the ``hclk`` edge that ends its
 data phase. A value overwritten within that window may never reach the copy.
 After ``hresetn`` the copy returns to the reset values within the same window,

@@ -492,8 +492,17 @@ four-phase handshake.
 - The ``hclk`` side loads the data register and raises the request when the set
   has changed or the core asks for a copy, the request is low, the synchronized
   acknowledge is low and its synchronized reset has released (section
-  "Resets"). Any write to a writable register marks the set as changed, even
-  one that leaves the value as it was.
+  "Resets"). Any write to a writable register marks the set as changed when it
+  commits, even one that leaves the value as it was.
+- A write is held in two pending stages for two ``hclk`` edges after its data
+  phase ends, and commits to the register only if the synchronized ``hresetn``,
+  which by then shows the pin as it was at that data phase's last edge, is high.
+  A data phase that the reset cuts changes no register and marks nothing as
+  changed, so no path leads from it into the crossing, and one synchronized bit
+  decides, so a write whose end meets the pin's fall is taken or cut whole.
+  Reads return the newest pending write to the register before the register
+  itself, and STATUS reads INV_DONE unequal to the newest INV_TOGGLE while a
+  pending write inverts it.
 - The core synchronizes the request in two stages, captures the data into its
   copy and raises the acknowledge. The request then falls, and the core drops
   the acknowledge once it sees that.
@@ -508,9 +517,13 @@ four-phase handshake.
   still asks for a copy and always sends status, a transfer loaded after the
   reset follows.
 - A write reaches the copy at most 16 ``hclk`` cycles (32 ns) after its data
-  phase ends (Trimline-RFC interface, section "Configuration crossing"). The
-  bound covers a transfer of an earlier write still in the crossing and one
-  extra cycle in each of its four synchronizers.
+  phase ends (Trimline-RFC interface, section "Configuration crossing"). It
+  commits two edges after that. A transfer loaded at the commit edge with the
+  older set then needs at most 4.5 ``hclk`` cycles to its acknowledge and 5 more
+  until the acknowledge is seen low, with one extra cycle in each synchronizer,
+  and the transfer that carries the write is captured at most 1.5 ``hclk``
+  cycles after its load: about 13.5 ``hclk`` cycles in all, inside the 16. The
+  earliest capture is more than three ``hclk`` cycles after the data phase.
 - The configuration word carries one bit beyond the registers. It is set in
   the first transfer after ``hresetn`` and tells the core that INV_TOGGLE
   restarted from 0 (section "Tile manager").
@@ -548,9 +561,12 @@ synchronized reset clears the crossing logic of the ``hclk`` side: the
 configuration sender's request and the load of its data register, the status
 receiver, the status register and the changed flag. The AHB-Lite data-phase
 registers and the configuration registers take a reset that asserts with the
-synchronized one and releases with the pin itself. AHB-Lite releases
-``hresetn`` synchronously to ``hclk``, so the first transfer after the reset is
-taken and completes normally. The pin itself forces ``ahb_hreadyout`` high and
+synchronized one and releases with the pin itself. A write commits to a
+register only where the synchronized copy shows the pin high at the end of its
+data phase (section "Register file and crossings"), so the two edges before
+that copy asserts carry no write into the registers or the crossing. AHB-Lite
+releases ``hresetn`` synchronously to ``hclk``, so the first transfer after the
+reset is taken and completes normally. The pin itself forces ``ahb_hreadyout`` high and
 ``ahb_hresp`` OKAY from the instant the reset asserts, since AHB-Lite lets
 ``hresetn`` assert asynchronously. The two core reset synchronizers are the only flops with
 asynchronous clears.
@@ -565,7 +581,8 @@ reset                     effect                                             min
                           clears the ``hclk`` side of both handshakes. The
                           set counts as changed and the reset values cross
                           in a fresh transfer, which asks the core for an
-                          invalidation.
+                          invalidation when it changes the core's toggle or
+                          brings it at 1.
 both                      as both rows, in any order and overlap             both
 ========================  =================================================  ==========
 
