@@ -292,7 +292,7 @@
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_test();
-@@ -1848,6 +1860,129 @@
+@@ -1859,6 +1871,129 @@
      end
    endtask
  

@@ -1762,6 +1762,17 @@ module rfc_tb;
                        tile, u_mc.misses - misses_before));
       end
 
+      // Copies that leave INV_TOGGLE as it was keep the cached tile
+      u_ahb.write(LANE_CFG, 32'h0000_00FF);
+      u_ahb.write(CTRL, 32'h101);
+      wait_cycles(100);
+      misses_before = u_mc.misses;
+      u_mc.queue_request(tile + 40'(32 * $urandom_range(7)));
+      wait_requests(4000);
+      if (u_mc.misses != misses_before) begin
+        fail($sformatf("tile %010h missed after copies that left INV_TOGGLE at 1", tile));
+      end
+
       // Fill of the other tile outstanding for 400 cycles
       u_axi.set_behaviour(100, 100, 100, 100, 1, 1, 400, 400, 0, 0);
       u_mc.queue_request(other + 40'(32 * $urandom_range(7)));
