@@ -1062,10 +1062,13 @@ flow, and the lane's five surviving mutants change no value that the
 specification defines. From here the RTL changes only as an ECO: a patch
 applied to a copy of the frozen sources, with its own sign-off configuration.
 
-One later change was made to the frozen top, because it gave wrong data under
-legal input: the repair of the resets and crossings at commit ab6cc39 (section
-"Resets"). It changes no lane file and no port, and the top was laid out
-again from it.
+Two later changes were made to the frozen top, because it gave wrong data
+under legal input: the repair of the resets and crossings at commit ab6cc39,
+and the commit of register writes only where ``hresetn`` was high at the end
+of their data phase at commit dfdf5f3 (sections "Register file and crossings"
+and "Resets"). They change no lane file and no port. The top was laid out
+once with both, from commit dfdf5f3 (run record "Top reset repair, laid out
+once").
 
 Reconstruction point ECO
 ------------------------

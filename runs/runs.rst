@@ -110,4 +110,9 @@ two builds, lane            lane   ef66037             final            +139.2  
 two builds, top             top    ef66037             global route     +3.5      0         +15.0      0         n/a      74,009          rebuild-1.2.rst
 make signoff 1.2, lane      lane   ef66037             final            +139.8    0         +12.8      n/a       0        2,552 in 8,432  rebuild-1.2.rst
 make signoff 1.2, ECO lane  lane   ef66037             final            +139.1    0         +11.5      n/a       0        2,562 in 8,432  rebuild-1.2.rst
+reset repair 1, routed      top    ab6cc39             route            +9.5      0         -0.0       n/a       10       n/r             top-reset-repair.rst
+reset repair 1, final       top    ab6cc39             final            +9.5      0         +10.3      n/a       10       n/r             top-reset-repair.rst
+reset repair, groute        top    dfdf5f3             global route     +10.5     0         +15.0      0         n/a      73,956          top-reset-repair.rst
+reset repair, routed        top    dfdf5f3             route            -31.2     -31.2     +8.3       n/a       97       n/r             top-reset-repair.rst
+reset repair, final         top    dfdf5f3             final            +7.2      0         +8.3       n/a       97       74,086          top-reset-repair.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

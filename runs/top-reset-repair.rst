@@ -1,0 +1,206 @@
+Top reset repair, laid out once
+===============================
+
+The top's RTL had five defects where a reset of one clock domain meets the
+crossings or the tile directory (Trimline-RFC design review, rows S5 to S9).
+Their repair is in two commits, and the top was laid out once with both, from
+commit dfdf5f3. This record gives the defects' tests, the reset path check,
+the layout and what the sign-off found on it. Figures marked as flow figures
+come from the layout stages' own timing (estimated parasitics before the
+route); the rest name the run that made them.
+
+The repair
+----------
+
+Commit ab6cc39 (resets and crossings):
+
+- Each crossing's receiver leaves its reset unarmed and acknowledges without
+  capture a request that is already high before it has seen it low, so a word
+  loaded before its reset ended is never captured (rows S5 and S7).
+- ``hresetn`` passes a two-flop synchronizer (``u_regs.u_reset_sync``), whose
+  output alone resets the crossing logic of the ``hclk`` side; the pin forces
+  ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the instant it asserts
+  (row S6).
+- A toggle change stays pending in the tile manager until an invalidation runs,
+  and the first copy after ``hresetn`` counts the toggle's reset value as done
+  (row S8).
+
+Commit dfdf5f3 (a write cut by ``hresetn``):
+
+- With the bus registers reset only from the synchronizer, a data phase that
+  ended in the two edges after the pin fell still wrote its register with the
+  HWDATA that the master drives in its reset, and the configuration sender
+  carried that set to the core (row S9). Each write is now held two edges
+  after its data phase and commits only where the synchronized reset shows
+  the pin high at that data phase's last edge.
+
+Commit 459ae66 set the path from ``hresetn`` to ``ahb_hreadyout`` and
+``ahb_hresp`` false in the functional SDC, with a bench assertion at every
+release of the reset; the layout below uses that SDC.
+
+Tests and the reset path check
+------------------------------
+
+Each test below failed on the RTL before its repair and passes after it. The
+sign-off bench keeps its twelve runs: the new tests run inside the
+``rst_core`` and ``rst_fabric`` runs, and stand alone as tests of their own.
+
+==================  ===========================================================  ==========================
+test                fails on the earlier RTL with                                repair
+==================  ===========================================================  ==========================
+rst_core_write      rows written at the base from before ``rst_n`` after a       ab6cc39
+                    write made during it; ports open after CTRL = 0 was
+                    written during it (30 of 30 seeds)
+rst_core_copy       a copy opened the ports before the copy loaded after the     ab6cc39
+                    reset (30 of 30 seeds)
+rst_fabric_status   ``ROWS_DONE`` read a count from before a long ``hresetn``    ab6cc39
+inv_fabric          a tile cached before an inversion hit after ``INV_DONE``     ab6cc39
+                    showed it done
+rst_fabric_cut      seeds 1 and 2: rows 28 to 33 written at 0x15_0000_3800       dfdf5f3
+                    and on, a base never written; no beat accepted in the
+                    last 6 ``hclk`` cycles of the reset after a cut CTRL
+                    write
+==================  ===========================================================  ==========================
+
+On commit dfdf5f3 the twelve sign-off runs passed, and so did six more runs
+and 180 runs of the six reset and configuration tests with seeds 100 to 129.
+The ``rst_core`` runs of seeds 7 and 25 measure the copy after ``rst_n`` at
+11.0 ``hclk`` cycles at most, against the bench's bound of 13 and the
+interface's 14.
+
+The top's mutant 95 of the control draw (the configuration word's
+fabric-reset bit stuck at 1) survived the sign-off bench on commit dfdf5f3,
+and the control draw caught 13 of 20 where 14 are needed. Commit 41a5e65
+adds to ``inv_fabric`` a request of a cached tile after copies that leave
+INV_TOGGLE at 1; the same change made in a copy of the RTL then fails
+``rst_fabric`` (seed 8). ``.ci/run`` on a clean clone of that commit gave
+"CI: 9 passed, 0 failed". Two other survivors of the control draw concern
+the same bit (mutant 110, its reset value inverted) and the status
+receiver's acknowledge (mutant 103); with the pending writes the first
+transfer after ``hresetn`` always carries the reset values, so mutant 110
+differs from the design only where that transfer is delayed, and no test
+yet shows it.
+
+The reset path check (``scripts/check_reset_paths.py``, run by the top's
+synthesis stage) on the netlist of commit dfdf5f3::
+
+    check_reset_paths: hresetn reaches 93 register inputs, 1 of them in the synchronizer
+    check_reset_paths: PASS
+
+On the netlist of commit 7e81fbd, before the repair, it failed with 90
+crossing register inputs reached by the pin.
+
+Layout of commit dfdf5f3
+------------------------
+
+``make top-final`` on the lane of the unchanged lane sources (its stage hashes
+equal to those in the record "Repeatable rebuild and the release 1.2 run"),
+with the flow of commit ef66037 and later: four threads for every stage but
+the route, twelve for the route, capped at ten passes.
+
+==============  ============================================================
+stage           result (flow figures)
+==============  ============================================================
+synthesis       25,117 top cells (24,756 at commit ab6cc39); reset path check PASS
+placement       setup +7.0 ps, hold +12.1 ps
+clock tree      setup +5.3 ps, hold +5.7 ps
+global route    0 overflow, 612,242 um of wire; setup +10.5 ps, hold +15.0 ps;
+                design area 73,956 um2
+detailed route  97 markers after eleven passes (below); 543,535 um of wire;
+                setup -31.2 ps at SS, hold +8.3 ps at FF (extracted)
+repair          3 supply stacks (21 shapes) removed at the markers; setup
+                +7.2 ps at SS, hold +24.7 ps at SS and +8.3 ps at FF
+                (extracted), design area 74,086 um2
+final           the same slack; 77,719 fill cells
+==============  ============================================================
+
+Markers after each pass of the detailed route, with its minutes, mean busy
+cores and peak memory:
+
+====  =======  =======  =====  ======
+pass  markers  minutes  cores  memory
+====  =======  =======  =====  ======
+1     14,607   22       9.0    15.3 GB
+2     3,073    29       8.5    16.4 GB
+3     2,042    23       7.4    16.4 GB
+4     259      26       4.5    16.4 GB
+5     173      21       1.8    16.4 GB
+6     161      16       1.1    16.4 GB
+7     154      16       1.2    16.4 GB
+8     143      13       1.2    16.4 GB
+9     114      14       1.1    16.4 GB
+10    97       12       1.0    16.4 GB
+11    97       40       1.0    16.8 GB
+====  =======  =======  =====  ======
+
+The cap of ten (``-droute_end_iter 10``) gives the router eleven passes, the
+last in its guide-tile mode, which changed nothing here and took about 40
+minutes by the log's times. The detailed route
+took 3 hours 54 minutes (router's own count, 14 h 43 min of CPU), and the
+route stage ran from 16:24 to 20:21. After the ninth pass all 114 markers lay in one
+square of 20 um at x = 200 to 220 um, y = 0 to 20 um: the tile directory's
+entry clock gates at the band's south edge. 125 of the markers' 228 net
+references are the entries' gated clock nets and their tree nets
+(``u_tile_manager.gen_tag[*].tag_clock``, ``clknet_0_*`` and
+``clknet_1_0__leaf_*`` of them), and 13 more the gates' enables. The cause is
+the packing of the 64 entry gates, their small trees and their registers in
+that square, as in the earlier runs of the plan's section "Clock gate
+copies" in the tree stage, not a setting of the router. The layout of commit
+ab6cc39 (previous run, below) ended at 10 markers under lane 6's pin row
+instead, so where the last markers fall changes with the placement.
+
+The route's worst setup path (-31.2 ps at SS) ran from
+``u_tile_manager.index_low[4]_reg`` to ``u_tile_manager.fill_start_reg``
+through a BUFx2 with 148 ps of delay at 74 ps of slew in the same crowded
+square; the repair stage's flavour swaps took setup to +7.2 ps.
+
+Sign-off of this layout started at 20:29 (``signoff run signoff/rfc_top.toml
+-j 4``) with the own checks beside it, and the ECO top's layout (3 minutes)
+and sign-off followed at 20:32. None of them had ended when these records
+were written, so this layout has no sign-off verdict and no own-check result
+yet. The top's sign-off had printed these checks by 20:42, at commit
+41a5e65 (the rest, among them ``routing``, ``drc``, ``ir``, ``power``,
+``bench``, ``mutants`` and ``levels``, were still running)::
+
+    PASS  lock, placement, size, grid, structure, design, macros, crossings,
+          parasitics, electrical, corners, slack (33 of 33), equiv, rtl
+    FAIL  lvs          6 of 7 items passed, 264 s
+          fail shorts: 8 shorts: clknet_1_0__leaf_u_tile_manager.gen_tag[22].tag_clock
+          to u_tile_manager.miss_address[21], clknet_0_u_tile_manager.gen_tag[20].tag_clock
+          to net6793, clknet_0_u_tile_manager.gen_tag[14].tag_clock to net8079, ...
+
+The shorts lie among the router's markers in the tile directory. With 97
+markers left there the top cannot pass ``routing``, ``lvs`` or ``drc``.
+
+An ECO on a routed database
+---------------------------
+
+On the routed database of commit ab6cc39 (10 markers, 7 signal nets), a
+trial in a scratch folder destroyed those nets' wires, gave them new guides by
+an incremental global route, cleared every other net's guides and ran the
+detailed router with a cap of five passes on four threads. Pin access took 5
+minutes, and the first pass then worked over the whole die: 30% of it after 14
+minutes, with its marker count rising to 612. With the other nets' guides
+kept, track assignment took up every net again (169,170 vertical wires). It
+was stopped. No such ECO stage is in the flow; the last markers need a
+placement that leaves the tile directory's gates room, before the route.
+
+Earlier layout of commit ab6cc39
+--------------------------------
+
+The previous run laid out commit ab6cc39 alone (placement to route with the
+SDC before commit 459ae66). Its route ended after ten passes at 10 markers
+(15,289 / 2,773 / 2,247 / 330 / 146 / 128 / 49 / 35 / 31 / 10), all under
+lane 6's pin row, and the top's sign-off on it failed LVS on one short. It is
+superseded by the layout above, which also holds the repair of commit
+dfdf5f3.
+
+Lane sign-off at commit 41a5e65
+-------------------------------
+
+The bench changed, so both lanes were signed off again on their unchanged
+databases: ``rfc_lane`` SIGNOFF OPEN, 28 passed, open on mutants alone (25 of
+30, survivors 5, 9, 13, 16 and 32, as before; setup +139.8 ps, hold +12.8 ps,
+24 minutes, 4.4 GB); ``rfc_lane_eco`` SIGNOFF OPEN, 29 passed, open on
+mutants alone (25 of 30; setup +139.1 ps, hold +11.5 ps, 34 minutes). The
+``tool:`` rows stand as they were, with signoff 1.6d.
