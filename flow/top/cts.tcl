@@ -244,6 +244,69 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# TILE DIRECTORY TREES
+# The directory's 64 entries of 26 tag bits each lie in columns, one column a bit, so
+# every entry's registers span the whole directory and have the same mean. The tree
+# builder then put all 64 gates, their root buffers and both leaf buffers of each on
+# three points at the directory's centre, and the balance below put the gates' delay
+# buffers beside them: 5 um bins there stood at 86 to 93% of their area, the legalizer's
+# spreading stopped at 350 cells in bins of over 650 pins, and the detailed route of
+# commit dfdf5f3 left its last 97 markers in that 20 um square. Each entry's gate and
+# tree move together by an offset set by the entry's index, on an 8 x 8 grid at 3 um in y
+# and 2 um in x, kept inside the span of the entry's registers. No tree cell moves more
+# than 7 um in x and 10.5 um in y, against registers that span about 50 x 28 um.
+proc tree_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend cells $inst {*}[tree_cells [$output getNet]]
+    }
+  }
+  return $cells
+}
+proc sink_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+      lassign [sink_box [$output getNet]] x0 y0 x1 y1
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set directory_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![regexp {^u_tile_manager\.gen_tag\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> entry]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set dx [expr {round((($entry / 8) % 8 - 3.5) * 2.0 * $units)}]
+  set dy [expr {round(($entry % 8 - 3.5) * 3.0 * $units)}]
+  lassign [sink_box $gated] x0 y0 x1 y1
+  set margin [expr {round(1.0 * $units)}]
+  foreach cell [list $inst {*}[tree_cells $gated]] {
+    set box [$cell getBBox]
+    set x [expr {min(max([$box xMin] + $dx, $x0 + $margin), $x1 - $margin - [$box getDX])}]
+    set y [expr {min(max([$box yMin] + $dy, $y0 + $margin), $y1 - $margin - [$box getDY])}]
+    $cell setLocation $x $y
+    incr directory_moved
+  }
+}
+puts "tile directory: $directory_moved gate and tree cells moved"
 detailed_placement
 
 # BALANCE
