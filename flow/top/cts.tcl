@@ -253,17 +253,21 @@ repair_clock_nets
 # buffers beside them: 5 um bins there stood at 86 to 93% of their area, the legalizer's
 # spreading stopped at 350 cells in bins of over 650 pins, and the detailed route of
 # commit dfdf5f3 left its last 97 markers in that 20 um square. Each entry's gate and
-# tree move together by an offset set by the entry's index, on an 8 x 8 grid at 3 um in y
-# and 2 um in x, kept inside the span of the entry's registers. No tree cell moves more
-# than 7 um in x and 10.5 um in y, against registers that span about 50 x 28 um.
-proc tree_cells {net} {
+# root buffer move together by an offset set by the entry's index, on an 8 x 8 grid at
+# 3 um in y and 2 um in x, and its leaf buffers by half that offset, all kept inside the
+# span of the entry's registers. With the leaves at the full offset (up to 7 um in x and
+# 10.5 um in y from their registers' mean) the routed top routed clean, but 54 tag
+# registers' clock pins read up to 72.4 ps of slew at TT in sign-off, against 60: on
+# that layout's global route, placement parasitics at TT gave 56.5 ps with the leaves
+# at the full offset, 36.8 ps at half of it and 31.1 ps with none.
+proc tree_cells {net {depth 1}} {
   set cells {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set output [$inst findITerm Y]
     if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend cells $inst {*}[tree_cells [$output getNet]]
+      lappend cells [list $inst $depth] {*}[tree_cells [$output getNet] [expr {$depth + 1}]]
     }
   }
   return $cells
@@ -298,10 +302,12 @@ foreach inst [$block getInsts] {
   set dy [expr {round(($entry % 8 - 3.5) * 3.0 * $units)}]
   lassign [sink_box $gated] x0 y0 x1 y1
   set margin [expr {round(1.0 * $units)}]
-  foreach cell [list $inst {*}[tree_cells $gated]] {
+  foreach item [list [list $inst 0] {*}[tree_cells $gated]] {
+    lassign $item cell depth
+    set share [expr {$depth < 2 ? 1.0 : 0.5}]
     set box [$cell getBBox]
-    set x [expr {min(max([$box xMin] + $dx, $x0 + $margin), $x1 - $margin - [$box getDX])}]
-    set y [expr {min(max([$box yMin] + $dy, $y0 + $margin), $y1 - $margin - [$box getDY])}]
+    set x [expr {min(max([$box xMin] + round($dx * $share), $x0 + $margin), $x1 - $margin - [$box getDX])}]
+    set y [expr {min(max([$box yMin] + round($dy * $share), $y0 + $margin), $y1 - $margin - [$box getDY])}]
     $cell setLocation $x $y
     incr directory_moved
   }
