@@ -683,6 +683,14 @@ Clock tree
   off it.
 - Deblocking and motion compensation balance their clocks to the mean arrival
   at our port registers. The port budgets count from that arrival.
+- The tile directory's 64 entries each have a clock gate and a small tree of
+  their own. The placer lays the tag bits in columns, so every entry's
+  registers span the whole directory and have the same mean, and the tree
+  builder puts all 64 gates and trees on the same three points. The tree
+  stage moves each entry's gate and tree together by an offset that its index
+  sets, on an 8 x 8 grid of 2 um in x and 3 um in y, inside the span of the
+  entry's registers. Left packed, that square held the last markers of the
+  detailed route (run record "Top reset repair, laid out once").
 
 =====================================  =======  =======
 insertion                              planned  limit
@@ -1066,9 +1074,9 @@ Two later changes were made to the frozen top, because it gave wrong data
 under legal input: the repair of the resets and crossings at commit ab6cc39,
 and the commit of register writes only where ``hresetn`` was high at the end
 of their data phase at commit dfdf5f3 (sections "Register file and crossings"
-and "Resets"). They change no lane file and no port. The top was laid out
-once with both, from commit dfdf5f3 (run record "Top reset repair, laid out
-once").
+and "Resets"). They change no lane file and no port. The top's layouts since
+then hold both: they are laid out from the RTL of commit dfdf5f3 (run record
+"Top reset repair, laid out once").
 
 Reconstruction point ECO
 ------------------------

@@ -115,4 +115,10 @@ reset repair 1, final       top    ab6cc39             final            +9.5    
 reset repair, groute        top    dfdf5f3             global route     +10.5     0         +15.0      0         n/a      73,956          top-reset-repair.rst
 reset repair, routed        top    dfdf5f3             route            -31.2     -31.2     +8.3       n/a       97       n/r             top-reset-repair.rst
 reset repair, final         top    dfdf5f3             final            +7.2      0         +8.3       n/a       97       74,086          top-reset-repair.rst
+trees staggered, trial      top    fd0d493 trial       global route     +9.6      0         +15.0      0         n/a      n/r             top-reset-repair.rst
+trees staggered, groute     top    fd0d493             global route     +9.5      0         +13.4      0         n/a      74,072          top-reset-repair.rst
+trees staggered, routed     top    fd0d493             route            -32.4     -862.4    +7.0       n/a       0        n/r             top-reset-repair.rst
+trees staggered, final      top    fd0d493             final            +5.6      0         +9.9       n/a       0        74,072          top-reset-repair.rst
+trees staggered, sign-off   top    fd0d493             sign-off (FAIL)  +3.0      0         +9.9       n/a       0        n/r             top-reset-repair.rst
+leaves at half, groute      top    37c3e23             global route     +10.8     0         +14.8      0         n/a      74,069          top-reset-repair.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

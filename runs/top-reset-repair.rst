@@ -156,11 +156,11 @@ square; the repair stage's flavour swaps took setup to +7.2 ps.
 
 Sign-off of this layout started at 20:29 (``signoff run signoff/rfc_top.toml
 -j 4``) with the own checks beside it, and the ECO top's layout (3 minutes)
-and sign-off followed at 20:32. None of them had ended when these records
-were written, so this layout has no sign-off verdict and no own-check result
-yet. The top's sign-off had printed these checks by 20:42, at commit
-41a5e65 (the rest, among them ``routing``, ``drc``, ``ir``, ``power``,
-``bench``, ``mutants`` and ``levels``, were still running)::
+and sign-off followed at 20:32. All of them were stopped before they ended,
+so this layout has no sign-off verdict and no own-check result. The
+top's sign-off had printed these checks by 20:42, at commit 41a5e65 (the
+rest, among them ``routing``, ``drc``, ``ir``, ``power``, ``bench``,
+``mutants`` and ``levels``, were still running)::
 
     PASS  lock, placement, size, grid, structure, design, macros, crossings,
           parasitics, electrical, corners, slack (33 of 33), equiv, rtl
@@ -171,6 +171,118 @@ yet. The top's sign-off had printed these checks by 20:42, at commit
 
 The shorts lie among the router's markers in the tile directory. With 97
 markers left there the top cannot pass ``routing``, ``lvs`` or ``drc``.
+
+The tile directory's trees staggered (commit fd0d493)
+-----------------------------------------------------
+
+Cell area in 5 um bins, read from the databases of commit dfdf5f3, shows the
+cause of the last markers. At placement no bin of the tile directory (x = 180
+to 250 um, y under 25 um) is over 55%. After the tree stage the bins at x =
+205 to 225 um, y = 10 to 20 um stood at 86 to 93%: each of the 64 entry gates
+sat at about (209, 14) um with its root buffer beside it and its two leaf
+buffers at about (200, 14) and (216, 14) um, since every entry's 26 registers
+span the whole directory, and the balance put each gate's delay buffers
+beside it. The tree stage's spreading stopped at 350 cells in bins of over
+650 pins. With the offsets below it stopped at 347, all of them in bins at
+the east end (x = 525 to 530 um), which held such bins in the earlier runs
+too.
+
+Commit fd0d493 moves each entry's gate and tree, after the tree is built and
+before the balance, by an offset set by its index on an 8 x 8 grid (2 um in x,
+3 um in y), inside the span of its registers. A trial with a 1.2 um step in x,
+from the same placement, gave bins of at most 76% and, at global route, 0
+overflow, setup +9.6 ps and hold +15.0 ps (flow figures). The layout of commit
+fd0d493 (``make top-final``, from the unchanged placement of commit dfdf5f3):
+
+==============  ============================================================
+stage           result (flow figures)
+==============  ============================================================
+clock tree      256 gate and tree cells moved; directory bins at most 79%
+                (one bin), the rest at most 70%; setup +7.7 ps, hold +6.2 ps
+global route    0 overflow, 609,197 um; setup +9.5 ps, hold +13.4 ps;
+                design area 74,072 um2
+detailed route  0 markers after ten passes (below); 540,935 um of wire,
+                443,152 vias; setup -32.4 ps at SS (``core_rst_n_reg`` to a
+                W buffer entry's clock gate enable across the band), hold
+                +7.0 ps at FF (extracted)
+repair          8 flavour swaps, no supply stack removed; setup +5.6 ps at
+                SS, hold +9.9 ps at FF and +29.5 ps at SS (extracted)
+final           the same slack; 77,961 fill cells
+==============  ============================================================
+
+Markers after each pass, 12 threads: 14,027 / 2,566 / 1,763 / 220 / 118 /
+27 / 12 / 10 / 10 / 0. The detailed route took 1 h 35 min (11 h 14 min of
+CPU time) at a peak of 15.6 GB, against 3 h 54 min for commit dfdf5f3. The
+ten markers of the eighth and ninth passes lay under lane 7's pin row (x =
+466.3 to 466.7 um, y = 36.5 to 38.6 um), at the VDD stack column there, and
+the tenth pass cleared them.
+
+Sign-off of this layout, at commit fd0d493 (``signoff run
+signoff/rfc_top.toml -j 4``, 61 minutes, and the ECO top's, 68 minutes):
+
+- ``rfc_top``: **SIGNOFF FAIL**, 27 passed; failed ``clocks`` and
+  ``record``; open ``levels``. ``routing``, ``lvs`` (0 shorts) and ``drc``
+  (3 of 3, 3,623 s) pass, as do ``slack`` (setup +3.0 ps, hold +9.9 ps),
+  ``crossings``, ``ir``, ``power`` (221.3 mW), ``bench``, ``gatesim``,
+  ``coverage`` and ``mutants``.
+
+  - ``clocks``: clock slew at TT of 72.4 ps, against 60, at
+    ``u_tile_manager.entry_tag[303]_reg/CLK``; 54 of 10,141 clock pins over,
+    in both modes. All 54 hang on nine leaf buffers (entries 1, 2, 4, 10, 11,
+    13, 14, 15 and 62) that the offset moved up to 7 um west of, or 10.5 um
+    above, their registers' mean.
+  - ``record``: 16 exceptions and 646 excepted endpoints against the 15 and
+    636 of runs/signoff.csv, which held release 1.1's figures; the path from
+    ``hresetn`` to the bus outputs that commit 459ae66 set false is the new
+    exception. The file now holds this run's figures for the top and the
+    ECO top.
+  - ``levels``: OPEN, since the lane is OPEN on its ``tool:`` row.
+
+- ``rfc_top_eco``: **SIGNOFF FAIL**, 26 passed; failed ``crossings``,
+  ``clocks`` (the same pins) and ``record`` (the same figures); open
+  ``levels``. ``crossings`` found two crossings with no entry, from the
+  configuration sender's register to ``u_core_config.inv_change_reg`` and
+  ``inv_restart_reg``: the ECO top's configuration had not been given the
+  entries that commit ab6cc39's RTL brought, which the top's has. With them
+  given, ``signoff run signoff/rfc_top_eco.toml --only crossings`` passes (7
+  of 7) on the same layout.
+
+- Own checks (``make checks``, 65 minutes) on the same layout all pass:
+  SLVT share 7.92%; the clock tree checks of the lane and of the flat design
+  in both modes at SS and FF; flat timing, functional mode, setup +13.3 ps
+  at SS and +174.4 ps at FF, hold +29.3 ps at SS and +6.7 ps at FF (shift
+  mode: setup +759.8 and +880.2 ps, hold +33.5 and +11.0 ps); the lane port
+  budgets in all eight contexts at SS and FF; 17 scan chains. The same
+  checks on the ECO top with the ECO lanes (64 minutes) all pass too: flat
+  setup +8.3 ps at SS, hold +7.5 ps at FF, SLVT share 7.89%.
+
+No flavour swap mends the slew: with all 128 leaf buffers of the directory in
+SLVT, the same extracted parasitics give 70.8 ps, and in RVT 74.6 ps, since
+the wire from each moved leaf to its farthest register sets it. On that
+layout's global route, placement parasitics at TT (the platform's wire
+figures, clock on M5) gave 56.5 ps with the leaves at the full offset, 50.1 ps
+with their offset in y alone, 36.8 ps with half the offset in x and y, and
+31.1 ps with none.
+
+Leaves at half the offset (commit 37c3e23)
+------------------------------------------
+
+Commit 37c3e23 keeps the full offset for each entry's gate and root buffer,
+which carry the gate's delay buffers with them, and moves the leaf buffers by
+half of it. The layout of commit 37c3e23, again from the unchanged placement:
+
+==============  ============================================================
+stage           result (flow figures)
+==============  ============================================================
+clock tree      directory bins at most 80% (one bin), the rest at most 73%;
+                setup +7.5 ps, hold +6.4 ps; tag registers' clock slew
+                36.0 ps at TT on placement parasitics
+global route    0 overflow, 609,653 um; setup +10.8 ps, hold +14.8 ps;
+                design area 74,069 um2
+ROUTE_ROWS
+==============  ============================================================
+
+ROUTE_TEXT
 
 An ECO on a routed database
 ---------------------------
@@ -195,8 +307,8 @@ lane 6's pin row, and the top's sign-off on it failed LVS on one short. It is
 superseded by the layout above, which also holds the repair of commit
 dfdf5f3.
 
-Lane sign-off at commit 41a5e65
--------------------------------
+Lane sign-off at commits 41a5e65 and fd0d493
+-------------------------------------------
 
 The bench changed, so both lanes were signed off again on their unchanged
 databases: ``rfc_lane`` SIGNOFF OPEN, 28 passed, open on mutants alone (25 of
@@ -204,3 +316,9 @@ databases: ``rfc_lane`` SIGNOFF OPEN, 28 passed, open on mutants alone (25 of
 24 minutes, 4.4 GB); ``rfc_lane_eco`` SIGNOFF OPEN, 29 passed, open on
 mutants alone (25 of 30; setup +139.1 ps, hold +11.5 ps, 34 minutes). The
 ``tool:`` rows stand as they were, with signoff 1.6d.
+
+The lanes were signed off again at commit fd0d493, whose change touches no
+lane input, with the same results: ``rfc_lane`` SIGNOFF OPEN, 28 passed, open
+on mutants alone (25 of 30, survivors 5, 9, 13, 16 and 32; setup +139.8 ps,
+hold +12.8 ps; 24 minutes); ``rfc_lane_eco`` SIGNOFF OPEN, 29 passed, open on
+mutants alone (25 of 30; setup +139.1 ps, hold +11.5 ps; 43 minutes).

@@ -60,6 +60,12 @@ modes = ["func"]
 reason = "the core reset asserts asynchronously and is released through the two-flop reset synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB-Lite releases hresetn synchronously to hclk and lets it assert at any instant: the release is timed as a bus input into the bus registers, whose reset asserts only after the two-flop synchronizer u_regs.u_reset_sync; the crossing logic takes the synchronizer's output alone; the pin forces ahb_hreadyout and ahb_hresp without a register, on a path set false since only the assertion acts there; scripts/check_reset_paths.py checks that the pin reaches neither crossing's request, acknowledge or load enable"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_core_config.need_copy_reg", "u_core_config.u_cfg_receiver.ack_reg", "u_core_config.u_status_sender.req_reg", "u_regs.u_cfg_sender.req_reg", "u_regs.u_status_receiver.ack_reg"]
 reason = "the configuration and status transfers between hclk and clk are four-phase handshakes, and the core's request for a configuration copy is a level: each request, acknowledge and the copy request enters the other domain through a two-flop synchronizer"
@@ -73,7 +79,7 @@ reason = "the status snapshot stays in the sender's register from its request un
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_cfg_sender.held_data[*]_reg"]
-to = ["u_core_config.base[*]_reg", "u_core_config.enable_reg", "u_core_config.inv_toggle_reg", "u_core_config.lane_cfg[*]_reg", "u_core_config.pitch[*]_reg"]
+to = ["u_core_config.base[*]_reg", "u_core_config.enable_reg", "u_core_config.inv_change_reg", "u_core_config.inv_restart_reg", "u_core_config.inv_toggle_reg", "u_core_config.lane_cfg[*]_reg", "u_core_config.pitch[*]_reg"]
 reason = "the configuration stays in the register file's sender register from its request until the acknowledge returns, and the core loads its copy only on the synchronized request"
 
 # BENCH RUNS BEYOND THE DESIGN FILE
