@@ -279,10 +279,10 @@ clock tree      directory bins at most 80% (one bin), the rest at most 73%;
                 36.0 ps at TT on placement parasitics
 global route    0 overflow, 609,653 um; setup +10.8 ps, hold +14.8 ps;
                 design area 74,069 um2
-ROUTE_ROWS
+detailed route  started at 01:01 on 12 threads, capped at ten passes
 ==============  ============================================================
 
-ROUTE_TEXT
+This layout has no route result and no sign-off in this record yet.
 
 An ECO on a routed database
 ---------------------------
