@@ -687,10 +687,12 @@ Clock tree
   their own. The placer lays the tag bits in columns, so every entry's
   registers span the whole directory and have the same mean, and the tree
   builder puts all 64 gates and trees on the same three points. The tree
-  stage moves each entry's gate and tree together by an offset that its index
-  sets, on an 8 x 8 grid of 2 um in x and 3 um in y, inside the span of the
-  entry's registers. Left packed, that square held the last markers of the
-  detailed route (run record "Top reset repair, laid out once").
+  stage moves each entry's gate and root buffer by an offset that its index
+  sets, on an 8 x 8 grid of 2 um in x and 3 um in y, and its leaf buffers by
+  half of it, inside the span of the entry's registers. Left packed, that
+  square held the last markers of the detailed route; with the leaves at the
+  full offset, tag registers missed the clock slew limit, and at half of it
+  one entry's still do (run record "Top reset repair, laid out once").
 
 =====================================  =======  =======
 insertion                              planned  limit

@@ -121,4 +121,6 @@ trees staggered, routed     top    fd0d493             route            -32.4   
 trees staggered, final      top    fd0d493             final            +5.6      0         +9.9       n/a       0        74,072          top-reset-repair.rst
 trees staggered, sign-off   top    fd0d493             sign-off (FAIL)  +3.0      0         +9.9       n/a       0        n/r             top-reset-repair.rst
 leaves at half, groute      top    37c3e23             global route     +10.8     0         +14.8      0         n/a      74,069          top-reset-repair.rst
+leaves at half, routed      top    37c3e23             route            -10.6     -115.6    +7.0       n/a       7        n/r             top-reset-repair.rst
+leaves at half, final       top    37c3e23             final            -5.3      -5.3      +9.1       n/a       7        74,069          top-reset-repair.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

@@ -279,10 +279,35 @@ clock tree      directory bins at most 80% (one bin), the rest at most 73%;
                 36.0 ps at TT on placement parasitics
 global route    0 overflow, 609,653 um; setup +10.8 ps, hold +14.8 ps;
                 design area 74,069 um2
-detailed route  started at 01:01 on 12 threads, capped at ten passes
+detailed route  **7 markers** after eleven passes (below); 541,168 um of wire;
+                setup -10.6 ps at SS, hold +7.0 ps at FF (extracted)
+repair          7 flavour swaps; 3 supply stacks (21 shapes) removed at the
+                markers; setup **-5.3 ps** at SS (``axi_wready`` into a W
+                buffer clock gate copy's enable), hold +9.1 ps at FF and
+                +22.9 ps at SS (extracted)
+final           the same slack; 77,963 fill cells
 ==============  ============================================================
 
-This layout has no route result and no sign-off in this record yet.
+Markers after each pass, 12 threads: 14,463 / 2,688 / 1,952 / 245 / 102 /
+58 / 38 / 32 / 19 / 7 / 7. The detailed route took 1 h 34 min (11 h 42 min of
+CPU time) at a peak of 15.9 GB. After the fifth pass the directory still held
+about 60 markers at x = 203 to 205 um, y = 15 to 19 um, which the later passes
+cleared; the last seven lie under lane 7's pin row (x = 466.1 to 466.8 um, y =
+36.1 to 38.2 um), at the VDD stack column there, and five of them are shorts
+between signal or clock wires, which taking the stacks away does not mend.
+
+The tag registers' clock slew on this layout, read with the TT Liberty on the
+final stage's extracted parasitics (the same reading gives 72.4 ps and 54
+pins on the layout of commit fd0d493, as sign-off did), is 66.7 ps: 8 pins
+over 60, all behind the right leaf buffer of entry 15, which the half offset
+moved 2.5 um west and 5.25 um up. The placement-parasitics estimate of 36.0 ps
+did not foresee the routed figure, so it cannot judge a tree change in the
+directory.
+
+This layout was not signed off: with 7 markers and a setup miss it cannot
+pass ``routing``, ``lvs`` or ``slack``, and with the slew above not
+``clocks``. It is the flow of the tree stage as committed, so the next layout
+starts from it.
 
 An ECO on a routed database
 ---------------------------
