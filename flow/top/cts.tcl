@@ -114,6 +114,36 @@ proc nearest_lane {x} {
   return $nearest
 }
 
+# TILE DIRECTORY ORDER
+# The placer packs each tag bit's 64 registers into a cluster of its own, in any order,
+# so every entry's 26 registers have about the same mean, and so have the gates and trees
+# that the tree builder puts there. Within each bit's cluster the registers trade places
+# so that the entries stand in one order in every cluster: eight slices by x, one for
+# each group of eight entries that the first select level combines, and by y within a
+# slice. Each entry's registers then have a mean of their own.
+proc entry_order {a b} {
+  return [expr {[lindex $a 0] - [lindex $b 0]}]
+}
+set tag_columns [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tile_manager\.entry_tag\[(\d+)\]_reg$} [string map {\\ {}} [$inst getName]] -> tag_index]} {
+    dict lappend tag_columns [expr {$tag_index % 26}] [list [expr {$tag_index / 26}] $inst]
+  }
+}
+dict for {bit cells} $tag_columns {
+  set sites [lsort -integer -index 0 [lmap item $cells {list {*}[[lindex $item 1] getLocation] [[lindex $item 1] getOrient]}]]
+  set order {}
+  for {set first 0} {$first < [llength $sites]} {incr first 8} {
+    lappend order {*}[lsort -integer -index 1 [lrange $sites $first [expr {$first + 7}]]]
+  }
+  foreach item [lsort -command entry_order $cells] site $order {
+    lassign $site x y orient
+    [lindex $item 1] setOrient $orient
+    [lindex $item 1] setLocation $x $y
+  }
+}
+puts "tile directory: [dict size $tag_columns] tag bits ordered by entry"
+
 # CLOCK GATE COPIES
 # A gate whose registers lie under several lanes (a skid entry holds a slice for every
 # lane) would drive a gated tree along the whole band, far later than the rest, and one
@@ -246,20 +276,12 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 
 # TILE DIRECTORY TREES
-# The directory's 64 entries of 26 tag bits each lie in columns, one column a bit, so
-# every entry's registers span the whole directory and have the same mean. The tree
-# builder then put all 64 gates, their root buffers and both leaf buffers of each on
-# three points at the directory's centre, and the balance below put the gates' delay
-# buffers beside them: 5 um bins there stood at 86 to 93% of their area, the legalizer's
-# spreading stopped at 350 cells in bins of over 650 pins, and the detailed route of
-# commit dfdf5f3 left its last 97 markers in that 20 um square. Each entry's gate and
-# root buffer move together by an offset set by the entry's index, on an 8 x 8 grid at
-# 3 um in y and 2 um in x, and its leaf buffers by half that offset, all kept inside the
-# span of the entry's registers. With the leaves at the full offset (up to 7 um in x and
-# 10.5 um in y from their registers' mean) the routed top routed clean, but 54 tag
-# registers' clock pins read up to 72.4 ps of slew at TT in sign-off, against 60: on
-# that layout's global route, placement parasitics at TT gave 56.5 ps with the leaves
-# at the full offset, 36.8 ps at half of it and 31.1 ps with none.
+# Ordered by entry, each entry's tree still spans the directory, about 70 x 28 um. Each
+# entry's gate and root buffer move by an offset set by the entry's index, on an 8 x 8
+# grid at 2 um in x and 3 um in y, kept inside the span of the entry's registers, so
+# that no two gates stand on one point. Leaf buffers stay at their registers' mean: at
+# an offset of up to 7 um, a leaf's registers read 72.4 ps of clock slew at TT in
+# sign-off against 60 (layout of commit fd0d493).
 proc tree_cells {net {depth 1}} {
   set cells {}
   foreach iterm [$net getITerms] {
@@ -292,6 +314,59 @@ proc sink_box {net} {
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
+# The tree builder gives each entry two leaf buffers of 13 to 15 registers over about
+# 13 x 26 um. The global router keeps every net that drives registers on the signal
+# layers, and on the layout of commit fd0d493 the leaf net of entry 11 ran 74 um, 54 um
+# of it on M2 and M3. Each leaf's registers are cut in two along the longer side of their
+# span, and one half moves to a copy of the leaf at that half's mean. Both halves take a
+# BUFx6f: with two BUFx12 for each, the densest 5 um bins stood at 86%.
+set directory_leaf_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set directory_split 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match {u_tile_manager.gen_tag*} [string map {\\ {}} [$inst getName]]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  foreach item [tree_cells $gated] {
+    set leaf [lindex $item 0]
+    set net [[$leaf findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set sinks {}
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+    if {[llength $sinks] < 8} continue
+    lassign [sink_box $net] x0 y0 x1 y1
+    set axis [expr {$y1 - $y0 > $x1 - $x0 ? 1 : 0}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    incr directory_split
+    $leaf swapMaster $directory_leaf_cell
+    set copy [odb::dbInst_create $block $directory_leaf_cell directory_leaf_$directory_split]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set copy_net [clock_net directory_leaf_$directory_split]
+    [$copy findITerm Y] connect $copy_net
+    foreach cell [list $leaf $copy] part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      if {$cell eq $copy} {
+        foreach sink $part {
+          [lindex $sink 2] disconnect
+          [lindex $sink 2] connect $copy_net
+        }
+      }
+      set x [mean [lmap sink $part {lindex $sink 0}]]
+      set y [mean [lmap sink $part {lindex $sink 1}]]
+      $cell setLocation [expr {round($x - [[$cell getMaster] getWidth] / 2)}] [expr {round($y)}]
+    }
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "tile directory: $directory_split leaf buffers split"
+
 set directory_moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -304,15 +379,15 @@ foreach inst [$block getInsts] {
   set margin [expr {round(1.0 * $units)}]
   foreach item [list [list $inst 0] {*}[tree_cells $gated]] {
     lassign $item cell depth
-    set share [expr {$depth < 2 ? 1.0 : 0.5}]
+    if {$depth > 1} continue
     set box [$cell getBBox]
-    set x [expr {min(max([$box xMin] + round($dx * $share), $x0 + $margin), $x1 - $margin - [$box getDX])}]
-    set y [expr {min(max([$box yMin] + round($dy * $share), $y0 + $margin), $y1 - $margin - [$box getDY])}]
+    set x [expr {min(max([$box xMin] + $dx, $x0 + $margin), $x1 - $margin - [$box getDX])}]
+    set y [expr {min(max([$box yMin] + $dy, $y0 + $margin), $y1 - $margin - [$box getDY])}]
     $cell setLocation $x $y
     incr directory_moved
   }
 }
-puts "tile directory: $directory_moved gate and tree cells moved"
+puts "tile directory: $directory_moved gates and root buffers moved"
 detailed_placement
 
 # BALANCE
