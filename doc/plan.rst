@@ -684,15 +684,21 @@ Clock tree
 - Deblocking and motion compensation balance their clocks to the mean arrival
   at our port registers. The port budgets count from that arrival.
 - The tile directory's 64 entries each have a clock gate and a small tree of
-  their own. The placer lays the tag bits in columns, so every entry's
-  registers span the whole directory and have the same mean, and the tree
-  builder puts all 64 gates and trees on the same three points. The tree
-  stage moves each entry's gate and root buffer by an offset that its index
-  sets, on an 8 x 8 grid of 2 um in x and 3 um in y, and its leaf buffers by
-  half of it, inside the span of the entry's registers. Left packed, that
-  square held the last markers of the detailed route; with the leaves at the
-  full offset, tag registers missed the clock slew limit, and at half of it
-  one entry's still do (run record "Top reset repair, laid out once").
+  their own. The placer packs each tag bit's 64 registers into a cluster, so
+  the tree stage first orders the registers inside every cluster by entry:
+  eight slices by x, one for each group of eight entries that the first
+  select level combines, and by y within a slice. Each entry's 26 registers
+  then have a mean of their own.
+- The tree builder gives each entry two leaf buffers. The tree stage cuts
+  each leaf's registers in two along the longer side of their span and drives
+  each half from a BUFx6f at its registers' mean. The global router keeps
+  nets that drive registers on the signal layers, so the leaf nets are kept
+  short for the clock slew limit at the tag registers.
+- Each entry's gate and root buffer move by an offset that the entry's index
+  sets, on an 8 x 8 grid of 2 um in x and 3 um in y, inside the span of the
+  entry's registers, so that no two gates stand on one point and the detailed
+  router finds room around them. The leaf buffers stay at their registers'
+  means.
 
 =====================================  =======  =======
 insertion                              planned  limit

@@ -279,9 +279,8 @@ repair_clock_nets
 # Ordered by entry, each entry's tree still spans the directory, about 70 x 28 um. Each
 # entry's gate and root buffer move by an offset set by the entry's index, on an 8 x 8
 # grid at 2 um in x and 3 um in y, kept inside the span of the entry's registers, so
-# that no two gates stand on one point. Leaf buffers stay at their registers' mean: at
-# an offset of up to 7 um, a leaf's registers read 72.4 ps of clock slew at TT in
-# sign-off against 60 (layout of commit fd0d493).
+# that no two gates stand on one point. Leaf buffers stay at their registers' mean,
+# since a leaf moved off it puts its registers over the clock slew limit.
 proc tree_cells {net {depth 1}} {
   set cells {}
   foreach iterm [$net getITerms] {
@@ -315,11 +314,11 @@ proc sink_box {net} {
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 # The tree builder gives each entry two leaf buffers of 13 to 15 registers over about
-# 13 x 26 um. The global router keeps every net that drives registers on the signal
-# layers, and on the layout of commit fd0d493 the leaf net of entry 11 ran 74 um, 54 um
-# of it on M2 and M3. Each leaf's registers are cut in two along the longer side of their
-# span, and one half moves to a copy of the leaf at that half's mean. Both halves take a
-# BUFx6f: with two BUFx12 for each, the densest 5 um bins stood at 86%.
+# 13 x 26 um, and the global router keeps every net that drives registers on the signal
+# layers, so such a leaf net runs about 70 um, most of it on M2 and M3. Each leaf's
+# registers are cut in two along the longer side of their span, and one half moves to a
+# copy of the leaf at that half's mean. Both halves take a BUFx6f, since two BUFx12 for
+# each entry crowd the densest 5 um bins to 86%.
 set directory_leaf_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set directory_split 0
 foreach inst [$block getInsts] {
