@@ -123,4 +123,8 @@ trees staggered, sign-off   top    fd0d493             sign-off (FAIL)  +3.0    
 leaves at half, groute      top    37c3e23             global route     +10.8     0         +14.8      0         n/a      74,069          top-reset-repair.rst
 leaves at half, routed      top    37c3e23             route            -10.6     -115.6    +7.0       n/a       7        n/r             top-reset-repair.rst
 leaves at half, final       top    37c3e23             final            -5.3      -5.3      +9.1       n/a       7        74,069          top-reset-repair.rst
+leaves split, tree          top    eb98546             clock tree       +5.2      0         +5.5       n/a       n/a      73,980          top-reset-repair.rst
+leaves split, groute        top    eb98546             global route     +11.7     0         +15.0      0         n/a      74,116          top-reset-repair.rst
+leaves split, routed        top    eb98546             route            -29.0     -368.6    +5.4       n/a       42       n/r             top-reset-repair.rst
+leaves split, final         top    eb98546             final            +4.6      0         +8.0       n/a       42       74,116          top-reset-repair.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

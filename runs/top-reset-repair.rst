@@ -309,6 +309,96 @@ pass ``routing``, ``lvs`` or ``slack``, and with the slew above not
 ``clocks``. It is the flow of the tree stage as committed, so the next layout
 starts from it.
 
+Leaves split at their registers' means (commit 7c7d730)
+--------------------------------------------------------
+
+On the layout of commit fd0d493 the leaf net of entry 11 ran 74 um (13 um on
+M2, 41 um on M3, 20 um on M4). The global router keeps every net that drives
+registers on the signal layers, whatever its type, so a leaf net over an
+entry's 13 x 26 um of registers is a long, resistive wire, and each entry's
+26 registers spanned the whole directory because the placer packs each tag
+bit's 64 registers in any order. A larger leaf buffer barely helps: BUFx16f
+in place of BUFx12 took the worst reading from 72.4 to 68.9 ps. Commit
+7c7d730 changes the tree stage alone. Inside each tag bit's cluster the
+registers trade places so that the entries stand in one order (eight slices
+by x, by y within a slice), each CTS leaf's registers are cut in two along
+the longer side of their span and each half is driven by a BUFx6f at its own
+mean (128 leaves split), and only the gates and root buffers (128 cells) take
+the 8 x 8 offset grid. On placement parasitics with M3's resistance the
+tag registers' clock slew at TT read 23.7 ps, against 59.0 and 37.0 ps for
+the trees of commits fd0d493 and 37c3e23 in the same reading.
+
+The layout was built by ``make signoff`` at commit eb98546, which holds the
+tree stage of commit 7c7d730 with its comments rewritten, on a new machine
+from empty folders. The lane and the ECO lane came out byte-equal to every
+hash in the record "Repeatable rebuild and the release 1.2 run" (lane layout
+24 minutes on 12 threads at 9.6 GB, ECO lane 23 minutes). The top:
+
+==============  ============================================================
+stage           result (flow figures)
+==============  ============================================================
+synthesis       25,117 top cells; reset path check PASS
+placement       setup +7.0 ps, hold +12.1 ps; design area 73,168 um2
+clock tree      26 tag bits ordered, 128 leaves split, 128 gates and root
+                buffers moved; densest directory bin 77% (5 um bins by
+                cell centre, x = 200 to 205 um, y = 10 to 15 um); setup
+                +5.2 ps, hold +5.5 ps
+global route    0 overflow, 635,082 um; setup +11.7 ps, hold +15.0 ps;
+                design area 74,116 um2
+detailed route  **42 markers** after eleven passes, all in the tile directory
+                (below); 565,335 um of wire, 471,479 vias; setup -29.0 ps
+                at SS (``u_tile_manager.index_low[7]_reg`` to
+                ``fill_start_reg``), hold +5.4 ps at FF (extracted)
+repair          19 flavour swaps; 3 supply stacks (21 shapes) removed at the
+                markers; setup +4.6 ps at SS, hold +8.0 ps at FF and
+                +23.5 ps at SS (extracted); design area 74,116 um2
+final           the same slack; 78,051 fill cells
+==============  ============================================================
+
+Markers after each pass, 12 threads: 17,287 / 4,425 / 3,391 / 670 / 274 /
+178 / 130 / 102 / 108 / 82 / 42. The detailed route took 3 h 19 min (18 h 22
+min of CPU time) at a peak of 15.7 GB. The first passes left
+more than on any earlier layout of this RTL (17,287 and 4,425 against
+14,027 and 2,566 for commit fd0d493), with the lane sign-offs running beside
+them for the first hour. From the fifth pass on the markers stood in three
+places: the tile directory at x = 216 to 219 um, y = 20 to 23 um (55 after
+the seventh pass), where entries 0, 1, 4 and 29's root nets, the split leaf
+``directory_leaf_1`` and the tag registers' data nets cross on M2 to M6 beside
+a VDD stack; the directory at x = 200 to 205 um, y = 0 to 20 um and x = 230
+um, y = 20 um; and lane 7's pin row at x = 460 to 467 um, y = 30 to 40 um
+(28), at the VDD stack column where the earlier layouts left their last
+markers. The split puts 128 more clock buffers into the directory, beside the
+gates and root buffers on the offset grid, and the cells there crowd the
+tracks that the tag registers' data nets need. The ordering and the split
+serve the clock slew, but the next tree stage must also leave the directory's
+densest bins room, and be judged by the marker count of the fourth pass
+against 220, that of the layout of commit fd0d493, before the route runs on.
+The eleventh pass cleared lane 7's pin row. The 42 markers that remain lie at
+x = 201.9 to 241.2 um, y = 15.0 to 22.4 um, 27 of them at x = 217.8 to 225.3
+um, y = 20.1 to 22.4 um; 10 are shorts, and clock nets make 14 of their 84
+net references.
+
+The tag registers' clock slew, read with the TT Liberty on the final stage's
+extracted parasitics (the reading that gave 72.4 ps and 54 pins on the layout
+of commit fd0d493, as sign-off did), is 47.9 ps at worst, at
+``u_tile_manager.entry_tag[1328]_reg/CLK``, and no clock pin of the top is
+over 60 ps. So the ordering and the split mend the clock slew, and the
+directory's room is what is left.
+
+This layout has no sign-off verdict. With markers left it cannot pass
+``routing``, ``lvs`` or ``drc``. It is not the best layout of this RTL: the
+layout of commit fd0d493 routes clean and fails on ``clocks`` alone.
+
+Lane sign-off at commit eb98546
+-------------------------------
+
+The same run signed off both lanes on their rebuilt databases, with signoff
+1.6d: ``rfc_lane`` SIGNOFF OPEN, 28 passed, open on mutants alone (25 of 30,
+8 others proved equivalent, survivors 5, 9, 13, 16 and 32; setup +139.8 ps,
+hold +12.8 ps; 26 minutes), and ``rfc_lane_eco`` SIGNOFF OPEN, 29 passed,
+open on mutants alone (25 of 30; setup +139.1 ps, hold +11.5 ps; 37
+minutes). The ``tool:`` rows stand.
+
 An ECO on a routed database
 ---------------------------
 
