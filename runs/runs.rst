@@ -127,4 +127,5 @@ leaves split, tree          top    eb98546             clock tree       +5.2    
 leaves split, groute        top    eb98546             global route     +11.7     0         +15.0      0         n/a      74,116          top-reset-repair.rst
 leaves split, routed        top    eb98546             route            -29.0     -368.6    +5.4       n/a       42       n/r             top-reset-repair.rst
 leaves split, final         top    eb98546             final            +4.6      0         +8.0       n/a       42       74,116          top-reset-repair.rst
+leaves split, sign-off      top    eb98546             sign-off (FAIL)  +2.9      0         +8.0       n/a       2        n/r             top-reset-repair.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

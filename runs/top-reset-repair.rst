@@ -359,8 +359,8 @@ Markers after each pass, 12 threads: 17,287 / 4,425 / 3,391 / 670 / 274 /
 178 / 130 / 102 / 108 / 82 / 42. The detailed route took 3 h 19 min (18 h 22
 min of CPU time) at a peak of 15.7 GB. The first passes left
 more than on any earlier layout of this RTL (17,287 and 4,425 against
-14,027 and 2,566 for commit fd0d493), with the lane sign-offs running beside
-them for the first hour. From the fifth pass on the markers stood in three
+14,027 and 2,566 for commit fd0d493), with the lane sign-offs and a CI run
+beside them for the route's first 100 minutes. From the fifth pass on the markers stood in three
 places: the tile directory at x = 216 to 219 um, y = 20 to 23 um (55 after
 the seventh pass), where entries 0, 1, 4 and 29's root nets, the split leaf
 ``directory_leaf_1`` and the tag registers' data nets cross on M2 to M6 beside
@@ -385,9 +385,53 @@ of commit fd0d493, as sign-off did), is 47.9 ps at worst, at
 over 60 ps. So the ordering and the split mend the clock slew, and the
 directory's room is what is left.
 
-This layout has no sign-off verdict. With markers left it cannot pass
-``routing``, ``lvs`` or ``drc``. It is not the best layout of this RTL: the
-layout of commit fd0d493 routes clean and fails on ``clocks`` alone.
+Sign-off of this layout, in the same ``make signoff`` run at commit eb98546
+(``signoff run signoff/rfc_top.toml -j 4``, 56 minutes):
+
+- ``rfc_top``: **SIGNOFF FAIL**, 25 passed; failed ``routing``, ``drc``,
+  ``lvs`` and ``record``; open ``levels``. ``clocks`` passes (16 of 16, clock
+  slew 47.9 ps at TT), as do ``slack`` (setup +2.9 ps, hold +8.0 ps),
+  ``crossings``, ``electrical``, ``ir`` (1.65%), ``power`` (221.4 mW),
+  ``bench``, ``gatesim``, ``coverage`` and ``mutants``::
+
+    FAIL  lvs          6 of 7 items passed, 226 s
+          fail shorts: 6 shorts: net6799 to u_tile_manager.cell_326,
+          clknet_0_u_tile_manager.gen_tag[54].tag_clock to net8021, ...
+    FAIL  routing      4 of 17 items passed, 1300 s
+    FAIL  drc          3 of 4 items passed, 3329 s
+          fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm'
+          at (241.23, 22.04) in rfc_top, (241.26, 22.04) in rfc_top
+    FAIL  record       18 of 19 items passed, 0 s
+          fail wire_length_um: 5.6534e+05, recorded as 5.4094e+05
+
+  The shorts, the routing items and the DRC markers are the router's last
+  markers in the tile directory. ``record`` compared this run with the
+  figures of the layout of commit fd0d493, and runs/signoff.csv now holds
+  this run's figures for the top. ``levels`` is open because the lane is
+  open on its ``tool:`` row.
+
+- ``rfc_top_eco`` (the same layout finished again on the ECO lane's views,
+  65 minutes): **SIGNOFF FAIL**, 25 passed; failed on the same four checks
+  with the same markers and shorts; open ``levels``. ``crossings`` now
+  passes (7 of 7), and so do ``clocks`` (47.9 ps) and ``slack`` (setup
+  +2.9 ps, hold +8.0 ps); power 222.0 mW, IR drop 1.66%.
+
+- Own checks (``make checks``, 60 minutes) all pass: SLVT share 7.90%; the
+  clock tree checks of the lane and of the flat design in both modes at SS
+  and FF (flat insertion 470.1 to 560.3 ps and skew 90.2 ps at SS, skew
+  56.7 ps at FF); flat timing, functional mode, setup +6.1 ps at SS and
+  +171.2 ps at FF, hold +23.5 ps at SS and +8.0 ps at FF (shift mode: setup
+  +757.7 and +879.1 ps, hold +33.3 and +10.8 ps); the lane port budgets in
+  all eight contexts at SS and FF; 17 scan chains; the crossing clock check.
+  The same checks on the ECO top (61 minutes) all pass: flat setup +7.4 ps
+  at SS, hold +8.0 ps at FF, SLVT share 7.88%.
+
+``make signoff`` ended with 9 steps passed and 4 failed, the four sign-offs;
+the top's layout step took 229 minutes, most of it the route.
+
+So the layout of commit eb98546 mends the clock slew, and the layout of
+commit fd0d493 routes clean, but neither passes: the first misses on the
+directory's last route markers, the second on the slew.
 
 Lane sign-off at commit eb98546
 -------------------------------

@@ -6,7 +6,7 @@ Trimline-RFC is the reference-frame recompression engine of a video decoder chip
 
 Release 1.1 is commit b96e2c4 (section "Release 1.1"), and release 1.0 is commit 15ab416 (section "Release 1.0"). The design is **not signed off**.
 
-The top's RTL changed twice after release 1.1, because it gave wrong data under legal input where a reset meets the crossings or the tile directory (doc/design_review.rst, rows S5 to S9): commit ab6cc39 repaired the crossings' receivers, the reset path of `hresetn` and the invalidation request, and commit dfdf5f3 keeps a write that `hresetn` cuts from any register and from the core. **The top of that RTL has no finished, signed-off layout.** Its best layout (flow of commit fd0d493) routes clean and passes every check that the layout decides but `clocks`: 54 tag registers of the tile directory read 72.4 ps of clock slew at TT against 60. The latest attempt (flow of commit eb98546, which orders the directory's registers by entry and splits each leaf buffer at its registers' means) brings that slew down to 47.9 ps at worst on its extracted parasitics, but ended its route at 42 markers in the tile directory, so it cannot pass `routing`, `lvs` or `drc` (runs/top-reset-repair.rst). The last finished layout is release 1.1's (commit b96e2c4), whose top has the RTL from before the repair. The lanes' RTL did not change; both lanes, signed off again at commit eb98546, are SIGNOFF OPEN on the mutant bar alone (`tool:` row).
+The top's RTL changed twice after release 1.1, because it gave wrong data under legal input where a reset meets the crossings or the tile directory (doc/design_review.rst, rows S5 to S9): commit ab6cc39 repaired the crossings' receivers, the reset path of `hresetn` and the invalidation request, and commit dfdf5f3 keeps a write that `hresetn` cuts from any register and from the core. **The top of that RTL has no finished, signed-off layout.** Its best layout (flow of commit fd0d493) routes clean and passes every check that the layout decides but `clocks`: 54 tag registers of the tile directory read 72.4 ps of clock slew at TT against 60. The latest attempt (flow of commit eb98546, which orders the directory's registers by entry and splits each leaf buffer at its registers' means) brings that slew down to 47.9 ps and passes `clocks` and `slack`, but ended its route at 42 markers in the tile directory, and its sign-off **fails** on `routing`, `lvs` (6 shorts) and `drc` there (runs/top-reset-repair.rst). The last finished layout is release 1.1's (commit b96e2c4), whose top has the RTL from before the repair. The lanes' RTL did not change; both lanes, signed off again at commit eb98546, are SIGNOFF OPEN on the mutant bar alone (`tool:` row).
 
 From commit ef66037 the flow builds one layout from one commit: two builds from empty folders gave byte-equal databases at every stage of the lane and the ECO lane and of the top up to global route (runs/rebuild-1.2.rst). The lane and the ECO lane under the tops of the repaired RTL have those hashes (`scripts/stage_hashes.sh`).
 
@@ -16,7 +16,7 @@ The top of the repaired RTL comes first, in its own table, since it is not signe
 
 ### Top of the repaired RTL
 
-The layout of commit fd0d493 (RTL of commit dfdf5f3), with its sign-off (`signoff run signoff/rfc_top.toml -j 4` at commit fd0d493) and own checks (`make checks`) on the same databases; runs/top-reset-repair.rst, section "The tile directory's trees staggered". Flow figures are setup at SS and hold at FF on extracted parasitics after the route, estimated before it. Figures that include an SRAM path or the lanes' views rest on the SRAMs' typical-only Liberty and are estimates.
+The rows up to "lanes" are the layout of commit fd0d493 (RTL of commit dfdf5f3), the best one of that RTL, with its sign-off (`signoff run signoff/rfc_top.toml -j 4` at commit fd0d493) and own checks (`make checks`) on the same databases; runs/top-reset-repair.rst, section "The tile directory's trees staggered". The last row is the layout that `make top-final` builds now, from the flow of commit eb98546. Flow figures are setup at SS and hold at FF on extracted parasitics after the route, estimated before it. Figures that include an SRAM path or the lanes' views rest on the SRAMs' typical-only Liberty and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -39,7 +39,7 @@ The layout of commit fd0d493 (RTL of commit dfdf5f3), with its sign-off (`signof
 | ECO top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed; failed `crossings`, `clocks` and `record`; open `levels`. `crossings` wanted the entries for the configuration's invalidation registers that the top's configuration has; with them given, `--only crossings` passes | ECO top sign-off; runs/top-reset-repair.rst |
 | own checks | pass | all pass on both databases (flat ECO setup +8.3 ps at SS, hold +7.5 ps at FF) | own checks |
 | lanes | sign-off at the frozen limits | lane and ECO lane SIGNOFF OPEN on the mutant bar alone at commit eb98546 (setup +139.8 and +139.1 ps, hold +12.8 and +11.5 ps) | lane and ECO lane sign-off (`make signoff` at commit eb98546) |
-| latest layout of the top | | flow of commit eb98546: global route 0 overflow, setup +11.7 ps, hold +15.0 ps; route **42 markers** after eleven passes; repair stage setup +4.6 ps at SS, hold +8.0 ps at FF; tag registers' clock slew 47.9 ps at worst at TT, no clock pin over 60 (read with the TT Liberty on the final stage's parasitics); no sign-off verdict | flow (runs/top-reset-repair.rst, section "Leaves split at their registers' means") |
+| latest layout of the top | SIGNOFF PASS | flow of commit eb98546: global route 0 overflow; route **42 markers** after eleven passes, all in the tile directory; sign-off **SIGNOFF FAIL**, 25 passed, failed `routing`, `drc` (2 M4 spacing markers), `lvs` (6 shorts) and `record` (wire length against the layout of commit fd0d493; runs/signoff.csv since updated), open `levels`; `clocks` passes at 47.9 ps, `slack` at setup +2.9 ps and hold +8.0 ps; the ECO top fails on the same four checks; own checks pass on both (flat setup +6.1 ps at SS, hold +8.0 ps at FF, flat skew 90.2 ps) | `make signoff` at commit eb98546 (runs/top-reset-repair.rst, section "Leaves split at their registers' means") |
 
 ### Release 1.1 layout
 
@@ -156,7 +156,7 @@ The make targets that rebuild each result: `make lane-final` (lane to GDS and vi
 ## Status
 
 - The RTL was frozen at commit 4ecd613, and the top changed twice after it, at commits ab6cc39 and dfdf5f3, to repair its resets and crossings (doc/plan.rst, section "RTL freeze"). Every layout of the repaired top is laid out from the RTL of commit dfdf5f3; the lanes' RTL has not changed.
-- The top of the repaired RTL is not signed off. On its best layout (flow of commit fd0d493) 54 tag registers of the tile directory read 72.4 ps of clock slew at TT against 60. No flavour swap mends it on the routed database, since the wire from each leaf buffer to its farthest register sets it, so the fix is in the tree stage. The tree stage of commit 7c7d730 keeps each leaf net short, but the layout built with it (flow of commit eb98546) reads 47.9 ps at worst, yet ended its route at 42 markers, all in the tile directory, where the split leaf buffers crowd the tracks. The next tree stage must keep the short leaf nets and leave the directory room; the route and every sign-off then run again. The flow has no stage that reroutes only a routed database's marker nets.
+- The top of the repaired RTL is not signed off. On its best layout (flow of commit fd0d493) 54 tag registers of the tile directory read 72.4 ps of clock slew at TT against 60. No flavour swap mends it on the routed database, since the wire from each leaf buffer to its farthest register sets it, so the fix is in the tree stage. The tree stage of commit 7c7d730 keeps each leaf net short, but the layout built with it (flow of commit eb98546) passes `clocks` at 47.9 ps, yet ended its route at 42 markers, all in the tile directory, where the split leaf buffers crowd the tracks, and its sign-off fails on `routing`, `lvs` and `drc` there. The next tree stage must keep the short leaf nets and leave the directory room; the route and every sign-off then run again. The flow has no stage that reroutes only a routed database's marker nets.
 - The lane passes every sign-off check but the mutant bar. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The testbench's activity build (a CI step) checks the lane's SRAM enables and gated clock edges and catches both. The row starts with `tool:`, so the lane and the ECO lane stay SIGNOFF OPEN, and their `--release` runs FAIL, for this reason alone.
 - The top of release 1.1 (commit c7f0d15, RTL before the reset repair) routes to one marker, which the repair stage clears by taking one grid via stack away, and every own check passes on it: flat skew 78.9 ps at SS, flat setup +17.4 ps, flat hold +6.9 ps at FF, and the lane port budgets in all eight contexts. Its release bars fail on `levels` alone.
 - The top of release 1.1 did not rebuild byte for byte: `optimize_mirroring` flipped different cells from run to run, first on the live database and then, once moved to the next stage, on a database read from file (13,578 against 13,579 cells in two runs). From commit ef66037 the command is left out at both levels, at a cost of 1.2% of the top's global route wire and 0.2% of the lane's routed wire, and the two builds then agree byte for byte (runs/rebuild-1.2.rst). The top's route, repair, final and ECO stages were built once, so their repeatability is not shown.
