@@ -429,6 +429,10 @@ Sign-off of this layout, in the same ``make signoff`` run at commit eb98546
 ``make signoff`` ended with 9 steps passed and 4 failed, the four sign-offs;
 the top's layout step took 229 minutes, most of it the route.
 
+After the run, the routing, LVS and DRC misses of both tops were entered in
+signoff/pending with their figures, and the ``record`` figures in
+runs/signoff.csv. The sign-off was not run again.
+
 So the layout of commit eb98546 mends the clock slew, and the layout of
 commit fd0d493 routes clean, but neither passes: the first misses on the
 directory's last route markers, the second on the slew.

@@ -156,7 +156,7 @@ The make targets that rebuild each result: `make lane-final` (lane to GDS and vi
 ## Status
 
 - The RTL was frozen at commit 4ecd613, and the top changed twice after it, at commits ab6cc39 and dfdf5f3, to repair its resets and crossings (doc/plan.rst, section "RTL freeze"). Every layout of the repaired top is laid out from the RTL of commit dfdf5f3; the lanes' RTL has not changed.
-- The top of the repaired RTL is not signed off. On its best layout (flow of commit fd0d493) 54 tag registers of the tile directory read 72.4 ps of clock slew at TT against 60. No flavour swap mends it on the routed database, since the wire from each leaf buffer to its farthest register sets it, so the fix is in the tree stage. The tree stage of commit 7c7d730 keeps each leaf net short, but the layout built with it (flow of commit eb98546) passes `clocks` at 47.9 ps, yet ended its route at 42 markers, all in the tile directory, where the split leaf buffers crowd the tracks, and its sign-off fails on `routing`, `lvs` and `drc` there. The next tree stage must keep the short leaf nets and leave the directory room; the route and every sign-off then run again. The flow has no stage that reroutes only a routed database's marker nets.
+- The top of the repaired RTL is not signed off. On its best layout (flow of commit fd0d493) 54 tag registers of the tile directory read 72.4 ps of clock slew at TT against 60. No flavour swap mends it on the routed database, since the wire from each leaf buffer to its farthest register sets it, so the fix is in the tree stage. The tree stage of commit 7c7d730 keeps each leaf net short, but the layout built with it (flow of commit eb98546) passes `clocks` at 47.9 ps, yet ended its route at 42 markers, all in the tile directory, where the split leaf buffers crowd the tracks, and its sign-off fails on `routing`, `lvs` and `drc` there. The next tree stage must keep the short leaf nets and leave the directory room; the route and every sign-off then run again. The route markers, shorts and DRC markers of that layout stand in signoff/pending as misses of both tops, added after the sign-off run, so a run on the same layout reads SIGNOFF OPEN and the top is still not signed off. The flow has no stage that reroutes only a routed database's marker nets.
 - The lane passes every sign-off check but the mutant bar. Two survivors hold a clock-gate enable open and enable an SRAM on idle commands; neither reaches a port, the command's analysis does not settle them on the lane, and its design check rejects a bench that looks inside. The testbench's activity build (a CI step) checks the lane's SRAM enables and gated clock edges and catches both. The row starts with `tool:`, so the lane and the ECO lane stay SIGNOFF OPEN, and their `--release` runs FAIL, for this reason alone.
 - The top of release 1.1 (commit c7f0d15, RTL before the reset repair) routes to one marker, which the repair stage clears by taking one grid via stack away, and every own check passes on it: flat skew 78.9 ps at SS, flat setup +17.4 ps, flat hold +6.9 ps at FF, and the lane port budgets in all eight contexts. Its release bars fail on `levels` alone.
 - The top of release 1.1 did not rebuild byte for byte: `optimize_mirroring` flipped different cells from run to run, first on the live database and then, once moved to the next stage, on a database read from file (13,578 against 13,579 cells in two runs). From commit ef66037 the command is left out at both levels, at a cost of 1.2% of the top's global route wire and 0.2% of the lane's routed wire, and the two builds then agree byte for byte (runs/rebuild-1.2.rst). The top's route, repair, final and ECO stages were built once, so their repeatability is not shown.
