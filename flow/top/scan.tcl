@@ -112,12 +112,11 @@ proc stitch_top_scan {report} {
 
 # CHAINS BY CLOCK BRANCH
 # Once the tree is built, the band part of each core chain is stitched again so that
-# flops on one leaf net of the tree follow each other, in the order in which the chain
-# met them. A shift path between two leaves of different gates or taps carries the 5%
-# OCV of every buffer below their common point, 20 to 40 ps at FF, and took a delay
-# cell on nearly every link; between flops on one leaf it needs none. The part's first
-# and last flops stay, so the wires from the scan_in port and to the lane's pin, and
-# their buffers, are kept.
+# flops on one leaf net of the tree follow each other. A shift path between two leaves
+# of different gates or taps carries the 5% OCV of every buffer below their common
+# point, 20 to 40 ps at FF, and took a delay cell on nearly every link; between flops
+# on one leaf it needs none. The part's first and last flops stay, so the wires from
+# the scan_in port and to the lane's pin, and their buffers, are kept.
 
 # The band flops that feed a lane's scan input, in chain order, and the buffers on
 # the links between them
@@ -154,6 +153,49 @@ proc chain_band_flops {lane_pin} {
     set net [[$inst findITerm SI] getNet]
   }
   return [list $flops $buffers]
+}
+
+# Within the chain, the leaves follow each other by nearest centre, and each leaf's
+# flops by nearest neighbour, from where the chain stands
+proc flop_point {inst} {
+  return [$inst getLocation]
+}
+
+proc point_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc group_centre {flops} {
+  set x 0.0
+  set y 0.0
+  foreach inst $flops {
+    lassign [$inst getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x}]
+    set y [expr {$y + $flop_y}]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+proc nearest_path {flops point} {
+  set path {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach inst $flops {
+      set distance [point_distance $point [flop_point $inst]]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $flops $best]
+    lappend path $inst
+    set point [flop_point $inst]
+    set flops [lreplace $flops $best $best]
+  }
+  return $path
 }
 
 proc leaf_changes {flops} {
@@ -215,8 +257,24 @@ proc restitch_by_clock_branch {report} {
       dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
     set order [list $first]
-    foreach group [dict values $groups] {
-      lappend order {*}$group
+    set point [flop_point $first]
+    set remaining [dict values $groups]
+    while {[llength $remaining]} {
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach group $remaining {
+        set distance [point_distance $point [group_centre $group]]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set path [nearest_path [lindex $remaining $best] $point]
+      lappend order {*}$path
+      set point [flop_point [lindex $path end]]
+      set remaining [lreplace $remaining $best $best]
     }
     lappend order $last
 
