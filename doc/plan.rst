@@ -800,6 +800,10 @@ Scan is full scan with mux-D flops.
 - Chains 4 to 15 end on one band flop at the west end, next to their
   ``scan_out`` pins. Otherwise the last flop of lanes 3 to 7 would drive a wire
   across the band to the west edge.
+- Once the clock tree is built, the band part of each ``clk`` chain is stitched
+  again so that the flops on one leaf of the tree follow each other. The chain
+  takes the leaves in order of nearest centre, and each leaf's flops in order of
+  nearest neighbour.
 - The ``hclk`` domain is chain 16, 248 flops.
 - The top therefore has ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en`` and
   ``test_mode``.
