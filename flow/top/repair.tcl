@@ -70,7 +70,10 @@ proc flavour_swap {name step} {
   return [$other getName]
 }
 
-# The data path's cells of an endpoint's worst path, by instance name
+# The data path's cells of an endpoint's worst path, by instance name. A clock gate
+# that ends a setup path comes last, since its faster flavours need less setup time
+# on the enable: on one layout the data path to a gate's enable was all SLVT and
+# still 3.9 ps short, and the gate in LVT took it to +20.8 ps.
 proc path_cells {endpoint side} {
   set cells {}
   foreach path_end [find_timing_paths -to [sta::find_pin $endpoint] -path_delay $side \
@@ -81,7 +84,15 @@ proc path_cells {endpoint side} {
       lappend cells [get_full_name [get_cells -of_objects $pin]]
     }
   }
+  set endpoint_cell [get_cells -of_objects [sta::find_pin $endpoint]]
+  if {$side eq "max" && [is_clock_gate $endpoint_cell]} {
+    lappend cells [get_full_name $endpoint_cell]
+  }
   return $cells
+}
+
+proc is_clock_gate {cell} {
+  return [string match ICG* [get_property $cell ref_name]]
 }
 
 proc failing_endpoints {side target} {
@@ -116,12 +127,20 @@ proc trade_flavours {side target other_target} {
       lappend tried $cell
       set inst [sta::find_instance $cell]
       set master [get_property $inst ref_name]
+      set other_before [sta::worst_slack -[string range $other 6 end]]
       replace_cell $inst [flavour_swap $cell $step]
       set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
-      if {[get_property $output $other] < $other_target} {
-        replace_cell $inst $master
-      } else {
+      set keep [expr {[get_property $output $other] >= $other_target}]
+      # A gate moves the clock of every register behind it, so the whole design's
+      # other check is read
+      if {$keep && [is_clock_gate $inst]} {
+        set other_after [sta::worst_slack -[string range $other 6 end]]
+        set keep [expr {$other_after >= min($other_before, $other_target)}]
+      }
+      if {$keep} {
         incr swaps
+      } else {
+        replace_cell $inst $master
       }
     }
     if {[get_property [sta::find_pin $endpoint] $own] < $target} {
