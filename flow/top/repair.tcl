@@ -246,6 +246,59 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "repair round %d: setup WNS %.1f ps, hold WNS %.1f ps" $round $setup $hold]
   if {$setup >= $setup_target && $hold >= $hold_target} break
 }
+
+# SLEW
+# A flop that drives a long wire can end over the slew limit once routed: one LVT
+# flop's 81 um wire to an inverter at the east end read 334.9 ps against 320 ps. The
+# net's driver is tried in its faster flavours, and each swap is kept only where the
+# driver's output keeps the hold target.
+proc slew_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    if {[sta::find_pin $name] eq "NULL"} {
+      error "slew repair: no pin in the line '$line'"
+    }
+    lappend pins $name
+  }
+  return [lsort -unique $pins]
+}
+
+proc net_driver {name} {
+  set net [get_nets -of_objects [sta::find_pin $name]]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects [lindex $drivers 0]]]
+}
+
+set slew_swaps 0
+foreach name [slew_violators] {
+  set driver [net_driver $name]
+  while {$driver ne "" && $name in [slew_violators]} {
+    set faster [flavour_swap $driver 1]
+    if {$faster eq ""} break
+    set inst [sta::find_instance $driver]
+    set master [get_property $inst ref_name]
+    replace_cell $inst $faster
+    set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+    if {[get_property $output slack_min] < $hold_target} {
+      replace_cell $inst $master
+      break
+    }
+    incr slew_swaps
+  }
+}
+puts "slew repair: $slew_swaps flavour swaps, [llength [slew_violators]] pins still over the limit"
+read_routed_parasitics
+puts [format "repair: setup WNS %.1f ps, hold WNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 set swapped 0
 foreach inst [$block getInsts] {
   if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
