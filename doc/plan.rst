@@ -699,6 +699,12 @@ Clock tree
   entry's registers, so that no two gates stand on one point and the detailed
   router finds room around them. The leaf buffers stay at their registers'
   means.
+- After the route, the repair stage changes only cell flavours. Where a setup
+  path ends on a clock gate's enable and no cell of the data path has a faster
+  flavour left, the gate itself takes one, so its setup time shrinks. On the
+  layout of the current flow two band gates are LVT for this reason
+  (``clock_gate_copy_77`` and the write engine's beat gate), both behind the
+  ``axi_wready`` input.
 
 =====================================  =======  =======
 insertion                              planned  limit
@@ -804,7 +810,7 @@ Scan is full scan with mux-D flops.
   again so that the flops on one leaf of the tree follow each other. The chain
   takes the leaves in order of nearest centre, and each leaf's flops in order of
   nearest neighbour.
-- The ``hclk`` domain is chain 16, 248 flops.
+- The ``hclk`` domain is chain 16, 330 flops.
 - The top therefore has ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en`` and
   ``test_mode``.
 

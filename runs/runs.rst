@@ -128,4 +128,12 @@ leaves split, groute        top    eb98546             global route     +11.7   
 leaves split, routed        top    eb98546             route            -29.0     -368.6    +5.4       n/a       42       n/r             top-reset-repair.rst
 leaves split, final         top    eb98546             final            +4.6      0         +8.0       n/a       42       74,116          top-reset-repair.rst
 leaves split, sign-off      top    eb98546             sign-off (FAIL)  +2.9      0         +8.0       n/a       2        n/r             top-reset-repair.rst
+gates on a grid, trial      top    eb98546 trial       clock tree       +11.5     0         +8.2       n/a       n/a      n/r             top-reset-repair.rst
+chains along tree, groute   top    e525491             global route     +10.2     0         +15.0      0         n/a      74,128          top-reset-repair.rst
+chains along tree, routed   top    f6b3fed             route            -22.9     -470.8    +6.9       n/a       0        n/r             top-reset-repair.rst
+chains along tree, repair   top    f6b3fed             repair           -3.9      -3.9      +10.4      n/a       0        74,128          top-reset-repair.rst
+gate flavours, final        top    c21af33             final            +11.6     0         +10.5      n/a       0        74,128          top-reset-repair.rst
+slew swap, final            top    fec2e91             final            +11.6     0         +10.5      n/a       0        74,128          top-reset-repair.rst
+slew swap, sign-off         top    fec2e91             sign-off (OPEN)  +11.6     0         +10.5      n/a       0        n/r             top-reset-repair.rst
+slew swap, ECO sign-off     top    fec2e91             sign-off (OPEN)  +11.6     0         +10.5      n/a       0        n/r             top-reset-repair.rst
 ==========================  =====  ==================  ===============  ========  ========  =========  ========  =======  ==============  ==========================

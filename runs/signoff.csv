@@ -36,33 +36,33 @@ rfc_top,bench_compress_blocks_per_cycle,8
 rfc_top,bench_cycles,4600
 rfc_top,bench_decompress_blocks_per_cycle,8
 rfc_top,bench_hit_latency_cycles,9
-rfc_top,cell_area_um2,6601.79
+rfc_top,cell_area_um2,6613.72
 rfc_top,core_area_um2,100928
 rfc_top,die_area_um2,102494
 rfc_top,excepted_endpoints,646
 rfc_top,exceptions,16
-rfc_top,hold_slack_ns,0.008049
+rfc_top,hold_slack_ns,0.010523
 rfc_top,max_delays_ns,1
 rfc_top,period_ns,1
-rfc_top,power_mw,221.376
-rfc_top,setup_slack_ns,0.002861
+rfc_top,power_mw,221.322
+rfc_top,setup_slack_ns,0.011624
 rfc_top,synth_cells,25117
 rfc_top,timed_endpoints,45009
-rfc_top,wire_length_um,565335
+rfc_top,wire_length_um,552950
 rfc_top_eco,bench_compress_blocks_per_cycle,8
 rfc_top_eco,bench_cycles,4600
 rfc_top_eco,bench_decompress_blocks_per_cycle,8
 rfc_top_eco,bench_hit_latency_cycles,9
-rfc_top_eco,cell_area_um2,6601.79
+rfc_top_eco,cell_area_um2,6613.72
 rfc_top_eco,core_area_um2,100928
 rfc_top_eco,die_area_um2,102494
 rfc_top_eco,excepted_endpoints,646
 rfc_top_eco,exceptions,16
-rfc_top_eco,hold_slack_ns,0.008049
+rfc_top_eco,hold_slack_ns,0.010523
 rfc_top_eco,max_delays_ns,1
 rfc_top_eco,period_ns,1
-rfc_top_eco,power_mw,221.956
-rfc_top_eco,setup_slack_ns,0.002861
+rfc_top_eco,power_mw,221.902
+rfc_top_eco,setup_slack_ns,0.011624
 rfc_top_eco,synth_cells,25117
 rfc_top_eco,timed_endpoints,45025
-rfc_top_eco,wire_length_um,565335
+rfc_top_eco,wire_length_um,552950

@@ -437,6 +437,186 @@ So the layout of commit eb98546 mends the clock slew, and the layout of
 commit fd0d493 routes clean, but neither passes: the first misses on the
 directory's last route markers, the second on the slew.
 
+Chains stitched along the tree, routed clean (commits e525491 to fec2e91)
+-------------------------------------------------------------------------
+
+Before the tree stage was changed again, the wire of the tag registers' nets
+was measured as half-perimeter length summed over each net, on the databases
+of commit eb98546 before and after the tree stage:
+
+================================  ==========  ==========
+tag registers' nets               placement   clock tree
+================================  ==========  ==========
+data outputs, without scan loads  1,021 um    16,739 um
+scan inputs                       2,651 um    12,804 um
+clock                             4,159 um    6,724 um
+scan enable                       950 um      2,686 um
+================================  ==========  ==========
+
+The entry order moves each register up to about 20 um from the first-level
+gates of the lookup that read it, and the scan chains still ran in the order
+of the placement, so both grew across the directory. A trial that moved each
+first-level gate to the centre of its inputs took the data outputs to
+13,343 um but lengthened the gates' own outputs from 775 to 5,908 um, and was
+dropped.
+
+A second trial (not committed) placed the directory's 64 gates on an 8 x 8
+grid over the registers before the tree was built, with the root buffers
+beside them. The tree builder moved the gates back to x = 205 to 213 um,
+y = 10 to 17 um, since all 64 hang on one gated clock, and the gates, root
+buffers and 190 delay buffers filled the bins at x = 205 to 225 um, y = 10 to
+15 um to 93% (77% before). It was not routed.
+
+Commit e525491 changes the top's scan stage alone. After the tree, each
+chain's band part takes the clock leaves in order of nearest centre and the
+flops of each leaf in order of nearest neighbour, where before it kept the
+order in which the placement's chain met them. With the same leaf changes
+(1,636 against 1,631):
+
+==================  ========================  ========================
+figure              commit eb98546            commit e525491
+==================  ========================  ========================
+clock tree slack    setup +5.2, hold +5.5 ps  setup +4.2, hold +7.2 ps
+global route        635,082 um, 0 overflow    621,790 um, 0 overflow
+global route slack  setup +11.7, hold +15.0   setup +10.2, hold +15.0
+==================  ========================  ========================
+
+The layout was built by ``make signoff`` at commit f6b3fed, which holds the
+scan stage of commit e525491 and changes only the plan after it, on a new
+machine from empty folders. The lane and the ECO lane came out byte-equal to
+every hash in the record "Repeatable rebuild and the release 1.2 run" (lane
+layout 24 minutes on 12 threads at 9.7 GB, ECO lane 19 minutes).
+
+Markers after each pass, 12 threads: 15,829 / 3,480 / 2,281 / 255 / 131 / 73
+/ 46 / 46 / 0. The route ended clean after nine passes in 2 h 50 min (19 h 11
+min of CPU time) at a peak of 15.5 GB, with the lane sign-offs beside it for
+its first 40 minutes. The fourth pass left 255 markers, against 220 for the
+layout of commit fd0d493 and 670 for that of commit eb98546. After the seventh
+pass the 46 left stood only in the tile directory, 31 of them at x = 210 to
+220 um, y = 20 to 30 um (shorts between entry root nets,
+the split leaf nets and the tag registers' data nets, and M3 wires against a
+VDD stack at x = 218 um), and the ninth pass cleared them all.
+
+The repair stage of that commit stopped at setup -3.9 ps at SS, and the
+sign-off steps that ``make signoff`` had started on it were stopped::
+
+  Startpoint: axi_wready (input port clocked by clk)
+  Endpoint: clock_gate_copy_77
+            (rising clock gating-check end-point clocked by clk)
+       4   25.3   23.0   22.7 1208.1 ^ rebuffer11762/Y (BUFx12f_ASAP7_75t_SL)
+                 105.6   34.6 1242.7 ^ clock_gate_copy_77/ENA (ICGx1_ASAP7_75t_R)
+                        -79.7 1238.8   library setup time
+                                -3.9   slack (VIOLATED)
+
+Every cell of the data path was SLVT already, so no flavour swap was left on
+it, and the gate's own setup time on a 105.6 ps enable slew is the largest
+step. On the repaired database the gate in LVT read +20.8 ps and in SLVT
++35.3 ps, with the design's worst hold unchanged at +10.4 ps. Commit c21af33
+lets the repair try the gate that ends a failing setup path in its faster
+flavours, after the data path's cells, and keeps the swap only where the
+design's worst hold slack stays at its target or above. Only the repair and
+final stages ran again, on the same routed database, and the repair ended at
+setup +11.6 ps and hold +10.5 ps.
+
+The sign-off of that layout (``signoff run signoff/rfc_top.toml -j 4``) passed
+``lvs`` (7 of 7, no short), ``slack``, ``clocks`` and ``crossings`` in its
+first 16 minutes, and failed ``electrical`` on one pin::
+
+  FAIL  electrical   11 of 13 items passed, 372 s
+        fail slew/func/SS: 1 pins over; worst u_write_engine.cell_6500/A 0.3349 ns (at most 0.32)
+        fail slew/shift/SS: 1 pins over; worst u_write_engine.cell_6500/A 0.3349 ns (at most 0.32)
+
+The pin's net runs 81 um from the LVT flop ``u_write_engine.axi_wdata[19]_reg``
+at x = 447 um to the inverter before the ``axi_wdata[19]`` port at the east
+end, and also feeds the next flop's scan input. The run was stopped there,
+with the own checks beside it. Commit fec2e91 adds a slew step to the repair:
+the driver of a net with a pin over the limit is tried in its faster flavours,
+and a swap is kept only where the driver's output keeps the hold target. The
+flop in SLVT takes the pin to 293.5 ps, with the slack unchanged. The
+repair and final stages ran again:
+
+==============  ============================================================
+stage           result (flow figures)
+==============  ============================================================
+synthesis       25,117 top cells; reset path check PASS
+placement       setup +7.0 ps, hold +12.1 ps; design area 73,168 um2
+clock tree      setup +4.2 ps, hold +7.2 ps; design area 73,994 um2
+global route    0 overflow, 621,790 um; setup +10.2 ps, hold +15.0 ps;
+                design area 74,128 um2
+detailed route  **0 markers** after nine passes; 552,949 um of wire,
+                458,207 vias; setup -22.9 ps at SS (``core_rst_n_reg`` to
+                ``clock_gate_copy_49``), hold +6.9 ps at FF (extracted)
+repair          13 flavour swaps (two clock gates to LVT, one flop to SLVT
+                for slew); setup +11.6 ps at SS, hold +10.5 ps at FF and
+                +26.3 ps at SS (extracted); design area 74,128 um2
+final           the same slack; 78,021 fill cells
+==============  ============================================================
+
+Sign-off of this layout at commit fec2e91, with ``--record``, since the
+layout's wire length (552,950 um) lay more than 2% from the figure that
+runs/signoff.csv held for the layout of commit eb98546 (565,335 um), and
+with the six rows of that layout's route markers taken out of
+signoff/pending. Both runs and both sets of own checks ran side by side:
+
+- ``rfc_top`` (``signoff run signoff/rfc_top.toml -j 4 --record``, 61
+  minutes): **SIGNOFF OPEN**, 28 passed, open ``levels`` alone, which reads
+  the lane's OPEN verdict; ``record`` not compared, since the run wrote its
+  17 figures to runs/signoff.csv. ``routing`` (0 shorts, 0 of 37,886 nets
+  open), ``lvs`` (7 of 7, 0 shorts) and ``drc`` (258 rules on 216 of the
+  die's 1,080 windows, 0 violations) pass, and so do ``clocks`` (clock slew
+  46.1 ps at TT at ``u_tile_manager.entry_tag[1432]_reg/CLK``, port
+  registers within 25.1 ps), ``slack`` (setup +11.6 ps at SS, hold +10.5 ps
+  at FF), ``electrical`` (worst data slew 311.7 ps at SS against 320),
+  ``ir`` (1.65%), ``power`` (221.3 mW), ``bench``, ``gatesim``,
+  ``coverage`` and ``mutants`` (27 of 30, control 14 of 20)::
+
+    PASS  routing      6 of 6 items passed, 1140 s
+    PASS  lvs          7 of 7 items passed, 351 s
+    PASS  drc          3 of 3 items passed, 3479 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail rfc_lane: build/signoff/rfc_lane/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN rfc_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``rfc_top_eco`` (the same layout finished again on the ECO lane's views,
+  ``signoff run signoff/rfc_top_eco.toml -j 4 --record``, 66 minutes):
+  **SIGNOFF OPEN**, 28 passed, open ``levels`` alone; ``routing``, ``lvs``
+  and ``drc`` pass with the same figures, and so do ``crossings``,
+  ``clocks`` (46.1 ps), ``slack`` (setup +11.6 ps, hold +10.5 ps),
+  ``power`` (221.9 mW) and ``ir`` (1.66%).
+
+- Own checks (``make checks``) all pass: SLVT share 7.91%; the clock tree
+  checks of the lane and of the flat design in both modes at SS and FF
+  (flat insertion 469.8 to 559.5 ps and skew 89.7 ps at SS, skew 49.2 ps
+  at FF); flat timing, functional mode, setup +11.6 ps at SS and +177.1 ps
+  at FF, hold +17.2 ps at SS and +8.6 ps at FF (shift mode: setup +760.5
+  and +881.4 ps, hold +35.2 and +12.7 ps); the lane port budgets in all
+  eight contexts at SS and FF; the shift simulation of the lane's four
+  chains and the top's 17 (2,026 to 2,030 flops in chains 0 to 15, 330 in
+  chain 16); the crossing clock check (152 crossing data registers checked,
+  0 not clocked from a port). ``make checks`` on the ECO top's databases
+  all pass too: flat setup +11.6 ps at SS, hold +9.3 ps at FF, flat skew
+  88.7 ps at SS, SLVT share 7.88%, top chains of 2,026 to 2,032 flops. The
+  crossing clock check was run on the top's database only, as
+  ``make signoff`` runs it.
+
+So the top of the repaired RTL passes every check that its layout decides,
+on the top and on the ECO top, and is open only where the lanes are. The
+``make signoff`` script was not run to its end on this layout: its run at
+commit f6b3fed built the lanes, signed them off and laid the top, and the
+sign-offs and own checks above were run by hand after the repair stage
+changed, since the script has no ``--record``.
+
+Lane sign-off at commit f6b3fed
+-------------------------------
+
+The same ``make signoff`` run signed off both rebuilt lanes, with signoff
+1.6d: ``rfc_lane`` SIGNOFF OPEN, 28 passed, open on mutants alone (25 of 30,
+8 others proved equivalent, survivors 5, 9, 13, 16 and 32; setup +139.8 ps,
+hold +12.8 ps; 22 minutes), and ``rfc_lane_eco`` SIGNOFF OPEN, 29 passed,
+open on mutants alone (25 of 30, 9 others proved equivalent, survivors 6, 9,
+13, 16 and 33; setup +139.1 ps, hold +11.5 ps; 36 minutes). The ``tool:``
+rows stand.
+
 Lane sign-off at commit eb98546
 -------------------------------
 
@@ -471,7 +651,7 @@ superseded by the layout above, which also holds the repair of commit
 dfdf5f3.
 
 Lane sign-off at commits 41a5e65 and fd0d493
--------------------------------------------
+--------------------------------------------
 
 The bench changed, so both lanes were signed off again on their unchanged
 databases: ``rfc_lane`` SIGNOFF OPEN, 28 passed, open on mutants alone (25 of
